@@ -1,0 +1,41 @@
+# CLOCK
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# SHIFT MODE
+# Scan enable and test mode are held high, so every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Scan chains, from the top's scan ports on its west edge
+set_input_delay {*}$outside -max 15.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 15.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# Reset, held released by the tester while shifting
+set_input_delay {*}$outside -max 4.0 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+
+# Functional ports, quiet while shifting and kept at their functional budgets
+set crossbar_inputs [get_ports {in_valid in_mod[*] in_y0[*] in_y1[*] in_h0[*] in_h1[*] in_sigma2[*]}]
+set_input_delay {*}$outside -max 6.0 $crossbar_inputs
+set_input_delay {*}$outside -min 0.0 $crossbar_inputs
+set llr_outputs [get_ports {out_valid out_llr[*]}]
+set_output_delay {*}$outside -max 6.0 $llr_outputs
+set_output_delay {*}$outside -min 0.0 $llr_outputs
