@@ -1,0 +1,109 @@
+// LLR output stage with a skid buffer for decoder backpressure.
+module llr_out (
+  input  logic         clk,
+  input  logic         port_rst_n,
+  input  logic         core_rst_n,
+
+  // from the lanes, cycle 13
+  input  logic [3:0]   lane_valid,
+  input  logic [143:0] lane_llr,      // lane i in [36i+35:36i]
+  input  logic         first,
+  input  logic         last,
+
+  // decoder link
+  output logic [143:0] llr_data,
+  output logic         llr_valid,
+  output logic         llr_first,
+  output logic         llr_last,
+  input  logic         llr_ready,
+
+  // one pulse for every beat that leaves
+  output logic         credit
+);
+
+  localparam int DEPTH = 16;
+  localparam int WIDTH = 146;
+
+  logic [WIDTH-1:0] entry [DEPTH];
+  logic [3:0]       write_ptr;
+  logic [3:0]       read_ptr;
+  logic [4:0]       count;
+  logic             in_valid;
+  logic [WIDTH-1:0] in_beat;
+  logic [WIDTH-1:0] head;
+  logic             empty;
+  logic             port_free;
+  logic             push;
+  logic             pop;
+
+  assign in_valid = lane_valid[0];
+  assign in_beat = {last, first, lane_llr};
+  assign head = entry[read_ptr];
+  assign empty = (count == 5'd0);
+  assign port_free = !llr_valid || llr_ready;
+
+  // A beat goes straight to the port when the buffer is empty and the port
+  // register is free, and into the buffer otherwise.
+  assign pop = port_free && !empty;
+  assign push = in_valid && !(port_free && empty);
+
+  // SKID BUFFER
+  // The entry at write_ptr is written whenever a beat arrives, so the large
+  // write enables do not wait for llr_ready. Only write_ptr follows push.
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      entry[write_ptr] <= in_beat;
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
+      credit <= 1'b0;
+    end else begin
+      if (push) begin
+        write_ptr <= write_ptr + 4'd1;
+      end
+      if (pop) begin
+        read_ptr <= read_ptr + 4'd1;
+      end
+      count <= count + 5'(push) - 5'(pop);
+      credit <= llr_valid && llr_ready;
+    end
+  end
+
+  // PORT REGISTER
+  // The whole port register takes port_rst_n so that llr_data is already zero
+  // in the cycle where llr_valid falls at reset entry.
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      llr_valid <= 1'b0;
+      llr_first <= 1'b0;
+      llr_last <= 1'b0;
+      llr_data <= '0;
+    end else if (port_free) begin
+      if (!empty) begin
+        llr_valid <= 1'b1;
+        {llr_last, llr_first, llr_data} <= head;
+      end else if (in_valid) begin
+        llr_valid <= 1'b1;
+        {llr_last, llr_first, llr_data} <= in_beat;
+      end else begin
+        llr_valid <= 1'b0;
+        llr_first <= 1'b0;
+        llr_last <= 1'b0;
+        llr_data <= '0;
+      end
+    end
+  end
+
+  // CHECKS
+  lanes_together: assert property (@(posedge clk) disable iff (!core_rst_n)
+    lane_valid == {4{lane_valid[0]}});
+
+  no_overflow: assert property (@(posedge clk) disable iff (!core_rst_n)
+    !(push && !pop && count == 5'(DEPTH)));
+
+endmodule
