@@ -21,7 +21,9 @@ module llr_out (
   output logic         credit
 );
 
-  localparam int DEPTH = 16;
+  // The read sequencer keeps at most 16 beats in flight, so the skid buffer
+  // and the port register give exactly 16 places.
+  localparam int DEPTH = 15;
   localparam int WIDTH = 146;
 
   logic [WIDTH-1:0] entry [DEPTH];
@@ -64,10 +66,10 @@ module llr_out (
       credit <= 1'b0;
     end else begin
       if (push) begin
-        write_ptr <= write_ptr + 4'd1;
+        write_ptr <= (write_ptr == 4'(DEPTH - 1)) ? 4'd0 : write_ptr + 4'd1;
       end
       if (pop) begin
-        read_ptr <= read_ptr + 4'd1;
+        read_ptr <= (read_ptr == 4'(DEPTH - 1)) ? 4'd0 : read_ptr + 4'd1;
       end
       count <= count + 5'(push) - 5'(pop);
       credit <= llr_valid && llr_ready;
@@ -105,5 +107,21 @@ module llr_out (
 
   no_overflow: assert property (@(posedge clk) disable iff (!core_rst_n)
     !(push && !pop && count == 5'(DEPTH)));
+
+  // Latency. A beat requested with llr_ready high from the cycle before its
+  // request reaches the port 14 cycles after the request. The lanes and the
+  // sideband have fixed depths, so that beat must find the skid buffer empty
+  // and the port register free when it arrives here, 13 cycles after its
+  // request.
+  // The older samples nest two $past calls to stay within ten ticks each.
+  port_in_cycle_14: assert property (@(posedge clk) disable iff (!core_rst_n)
+    !(in_valid && llr_ready &&
+      $past(llr_ready, 1) && $past(llr_ready, 2) && $past(llr_ready, 3) &&
+      $past(llr_ready, 4) && $past(llr_ready, 5) && $past(llr_ready, 6) &&
+      $past(llr_ready, 7) && $past($past(llr_ready, 7), 1) &&
+      $past($past(llr_ready, 7), 2) && $past($past(llr_ready, 7), 3) &&
+      $past($past(llr_ready, 7), 4) && $past($past(llr_ready, 7), 5) &&
+      $past($past(llr_ready, 7), 6) && $past($past(llr_ready, 7), 7))
+    || (empty && port_free));
 
 endmodule

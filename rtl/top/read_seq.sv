@@ -49,8 +49,11 @@ module read_seq
   input  logic                  credit
 );
 
-  // Places in the LLR stage: the skid buffer and the port register.
-  localparam int PLACES = 17;
+  // Beats allowed between request and credit return. Each beat holds its
+  // place for 15 cycles at full rate, and one more place lets the sequencer
+  // run at full rate, while every cycle of llr_ready low costs one issue
+  // cycle, so the port returns to its 14-cycle latency after a stall.
+  localparam int PLACES = 16;
   localparam int FLAG_DELAY = LANE_DEPTH + 1;
 
   logic                  busy;

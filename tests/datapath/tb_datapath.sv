@@ -211,6 +211,7 @@ module tb_datapath;
   int    takes = 0;
   int    worst_latency = 0;
   int    most_buffered = 0;
+  int    last_ready_low = -100;
   bit    exact_latency = 1'b1;
   bit    flip_expected = 1'b0;
   bit    port_was_taken = 1'b1;
@@ -324,7 +325,8 @@ module tb_datapath;
           if (latency > worst_latency) begin
             worst_latency = latency;
           end
-          if (latency < PORT_LATENCY || (exact_latency && latency != PORT_LATENCY)) begin
+          if (latency < PORT_LATENCY || (latency != PORT_LATENCY &&
+              (exact_latency || last_ready_low < expected[0].request_cycle - 1))) begin
             $error("beat reached the port %0d cycles after address issue, expected %0d",
                    latency, PORT_LATENCY);
             errors++;
@@ -341,6 +343,9 @@ module tb_datapath;
         beats_out++;
       end
       port_was_taken = !llr_valid || llr_ready;
+      if (!llr_ready) begin
+        last_ready_low = cycle;
+      end
       if (rd_done) begin
         dones++;
       end
