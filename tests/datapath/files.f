@@ -7,6 +7,10 @@ rtl/top/bank_array.sv
 rtl/top/read_seq.sv
 rtl/top/read_xbar.sv
 rtl/top/llr_out.sv
+rtl/top/perm_renumber.sv
+rtl/top/perm_subcarrier.sv
+rtl/top/perm_read_gen.sv
+rtl/top/perm_unit.sv
 tests/datapath/stub_read_gen.sv
 tests/datapath/stub_lane.sv
 tests/datapath/tb_datapath.sv

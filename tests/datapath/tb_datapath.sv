@@ -84,20 +84,58 @@ module tb_datapath;
     .q_h1    (q_h1)
   );
 
-  stub_read_gen u_gen (
+  // +perm_unit takes the beats from the permutation unit, otherwise a
+  // stand-in generator gives scrambled addresses and all 24 selects.
+  logic        use_perm_unit = 1'b0;
+  logic        stub_valid;
+  logic [31:0] stub_addr;
+  logic [7:0]  stub_sel;
+  logic [19:0] stub_subch;
+  logic        stub_first;
+  logic        stub_last;
+  logic        perm_valid;
+  logic [31:0] perm_addr;
+  logic [7:0]  perm_sel;
+  logic [19:0] perm_subch;
+  logic        perm_first;
+  logic        perm_last;
+
+  stub_read_gen u_stub_gen (
     .clk       (clk),
     .rst_n     (rst_n),
     .start     (gen_start),
     .perm_base (gen_perm_base),
     .renumber  (gen_renumber),
     .advance   (gen_advance),
-    .valid     (gen_valid),
-    .rd_addr   (gen_addr),
-    .rd_sel    (gen_sel),
-    .rd_subch  (gen_subch),
-    .first     (gen_first),
-    .last      (gen_last)
+    .valid     (stub_valid),
+    .rd_addr   (stub_addr),
+    .rd_sel    (stub_sel),
+    .rd_subch  (stub_subch),
+    .first     (stub_first),
+    .last      (stub_last)
   );
+
+  perm_unit u_perm (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (gen_start),
+    .perm_base (gen_perm_base),
+    .renumber  (gen_renumber),
+    .advance   (gen_advance),
+    .valid     (perm_valid),
+    .rd_addr   (perm_addr),
+    .rd_sel    (perm_sel),
+    .rd_subch  (perm_subch),
+    .first     (perm_first),
+    .last      (perm_last)
+  );
+
+  assign gen_valid = use_perm_unit ? perm_valid : stub_valid;
+  assign gen_addr = use_perm_unit ? perm_addr : stub_addr;
+  assign gen_sel = use_perm_unit ? perm_sel : stub_sel;
+  assign gen_subch = use_perm_unit ? perm_subch : stub_subch;
+  assign gen_first = use_perm_unit ? perm_first : stub_first;
+  assign gen_last = use_perm_unit ? perm_last : stub_last;
 
   read_seq u_read_seq (
     .clk            (clk),
@@ -438,6 +476,7 @@ module tb_datapath;
   initial begin
     int beats_before;
     flip_expected = $test$plusargs("flip_expected");
+    use_perm_unit = $test$plusargs("perm_unit");
     for (int s = 0; s < 30; s++) begin
       half_mod[2*s +: 2] = 2'(s % 4);
       half_mod[60 + 2*s +: 2] = 2'((s + 1) % 4);
