@@ -195,7 +195,8 @@ symbol. ``valid`` rises on the third clock edge after the edge that takes
      - 1, 1
      - first and 180th beat of the symbol
 
-All outputs come from registers and are zero after reset. The four slots of
+All outputs come from registers and are zero after reset. The address
+outputs load only with a beat and keep their value while ``valid`` is low. The four slots of
 a beat always read four different columns, so ``rd_sel`` is a permutation
 and every column of ``rd_addr`` is used.
 
@@ -283,14 +284,15 @@ vectors that ``tests/perm/gen_vectors.py`` writes from the model into
      - all 64 zone settings with ``advance`` always high, 14 with 40% random gaps, a restart after 61 beats
      - about 16,000
 
-It also checks that ``valid`` rises within four cycles of ``start``, stays
-high through the 180 beats and is low two cycles after the last. It passes
+It also checks that no output is unknown after reset, and that ``valid``
+rises within four cycles of ``start``, stays high through the 180 beats and
+is low two cycles after the last. It passes
 in the four-state simulator and in a Verilator build, and a vector changed
 by hand in each of the three files was reported as a mismatch.
 
 A trial synthesis at the slow corner (1.08 V, 125 C) with an 8.695 ns
-clock gave 1,719 cells, 166 of them registers, for ``perm_unit``, with
-3.0 ns of slack estimated. The classifier between input and output
+clock gave 1,713 cells, 166 of them registers, for ``perm_unit``, with
+3.3 ns of slack estimated. The classifier between input and output
 registers gave 247 cells and met the clock. Synthesis traded its spare
 time for area there, and a build for speed had about 4.8 ns of slack. These
 are estimates before placement.

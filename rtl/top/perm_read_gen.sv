@@ -183,7 +183,7 @@ module perm_read_gen (
   end
 
   always_ff @(posedge clk) begin
-    if (take1) begin
+    if (take1 && active) begin
       for (int i = 0; i < 4; i++) begin
         stage1_n[i] <= n_next[i];
         stage1_local[i] <= local_next[i];
@@ -248,7 +248,7 @@ module perm_read_gen (
   end
 
   always_ff @(posedge clk) begin
-    if (take2) begin
+    if (take2 && stage1_valid) begin
       for (int i = 0; i < 4; i++) begin
         stage2_logical[i] <= logical_next[i];
         stage2_row[i] <= row_next[i];
@@ -295,20 +295,29 @@ module perm_read_gen (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= 1'b0;
-      rd_addr <= 32'd0;
-      rd_sel <= 8'd0;
-      rd_subch <= 20'd0;
       first <= 1'b0;
       last <= 1'b0;
     end else if (start) begin
       valid <= 1'b0;
+      first <= 1'b0;
+      last <= 1'b0;
     end else if (take_out) begin
       valid <= stage2_valid;
+      first <= stage2_first && stage2_valid;
+      last <= stage2_last && stage2_valid;
+    end
+  end
+
+  // Addresses load only with a beat, so they stay known from reset on.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_addr <= 32'd0;
+      rd_sel <= 8'd0;
+      rd_subch <= 20'd0;
+    end else if (take_out && stage2_valid) begin
       rd_addr <= addr_next;
       rd_sel <= sel_next;
       rd_subch <= stage2_subch;
-      first <= stage2_first && stage2_valid;
-      last <= stage2_last && stage2_valid;
     end
   end
 

@@ -185,6 +185,11 @@ module perm_tb;
       errors++;
     end
     rst_n = 1'b1;
+    repeat (3) @(negedge clk);
+    if ($isunknown({valid, first, last, rd_addr, rd_sel, rd_subch})) begin
+      $error("outputs unknown after reset");
+      errors++;
+    end
 
     // every zone setting back to back, then with random gaps
     for (int rule = 0; rule < 2; rule++) begin
