@@ -5,7 +5,7 @@ module lane_recip
   input  logic                                 clk,
   input  logic [2*LANE_BITS:0]                 denominator,   // stage 2 register
   output logic [$clog2(2*LANE_BITS+1)-1:0]     exponent,      // stage 3 register
-  output logic [LANE_BITS+1:0]                 reciprocal     // stage 5 register
+  output logic [LANE_BITS+1:0]                 reciprocal     // stage 5
 );
 
   localparam int FRACTION = LANE_BITS;
@@ -55,26 +55,32 @@ module lane_recip
   // STAGE 4: SEED AND NEWTON ERROR
   logic [SEED_BITS-1:0]            seed_next;
   logic [FRACTION+SEED_BITS:0]     product;
-  logic [SEED_BITS-1:0]            seed;
+  logic [SEED_BITS-2:0]            seed_low;
   logic signed [DELTA_BITS-1:0]    delta;
 
   assign seed_next = seed_table[mantissa[FRACTION-1 -: SEED_INDEX_BITS]];
   assign product = {1'b1, mantissa} * seed_next;
 
+  // Every seed lies in [0.5, 1), so its top bit is always one and is not stored.
   always_ff @(posedge clk) begin
-    seed <= seed_next;
+    seed_low <= seed_next[SEED_BITS-2:0];
     delta <= DELTA_BITS'((UNITY - product) >> DELTA_SHIFT);
   end
 
   // STAGE 5: NEWTON STEP
   logic signed [LANE_BITS+SEED_BITS-3:0] correction;
-  logic [LANE_BITS+1:0]                  reciprocal_next;
+  logic [LANE_BITS:0]                    reciprocal_next;
+  logic [LANE_BITS:0]                    reciprocal_low;
 
-  assign correction = signed'({1'b0, seed}) * delta;
-  assign reciprocal_next = {seed, (FRACTION-SEED_BITS+2)'(0)} + (LANE_BITS+2)'(correction >>> SEED_BITS);
+  // The reciprocal lies in [0.5, 1) for every mantissa, so bit F + 1 is always one
+  // and only the bits below it are added and stored.
+  assign correction = signed'({2'b01, seed_low}) * delta;
+  assign reciprocal_next = {seed_low, (FRACTION-SEED_BITS+2)'(0)} + (LANE_BITS+1)'(correction >>> SEED_BITS);
 
   always_ff @(posedge clk) begin
-    reciprocal <= reciprocal_next;
+    reciprocal_low <= reciprocal_next;
   end
+
+  assign reciprocal = {1'b1, reciprocal_low};
 
 endmodule
