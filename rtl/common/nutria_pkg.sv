@@ -2,7 +2,7 @@
 package nutria_pkg;
 
   // LANE DATAPATH
-  localparam int LANE_BITS = 12;                 // lane datapath width, 10 to 14
+  localparam int LANE_BITS = 14;                 // lane datapath width, 10 to 14
   localparam int SIGMA_BITS = 2 * LANE_BITS;     // noise variance at the lane's scale
   localparam int LLR_BITS = 6;
   localparam int LLRS_PER_SC = 6;
