@@ -1,0 +1,30 @@
+source flow/common/settings.tcl
+
+# LIBRARIES
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+
+define_corners slow fast
+read_liberty -corner slow $::env(SLOW_LIB)
+foreach lib $::env(MACRO_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+read_liberty -corner fast $::env(FAST_LIB)
+foreach lib $::env(MACRO_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+
+# DESIGN
+set build $::env(BUILD_DIR)
+if {[info exists load_netlist]} {
+  read_verilog $::env(NETLIST)
+  link_design $::env(TOP)
+} else {
+  read_db $build/$::env(FROM_STAGE).odb
+}
+read_sdc $::env(SDC)
+source $::env(RC_SETTINGS)
+set_dont_use $::env(DONT_USE)

@@ -1,0 +1,61 @@
+# PLATFORM
+set site_name CoreSite
+set site_width 0.48
+set row_height 3.78
+set manufacturing_grid 0.005
+set horizontal_pitch 0.42                  ;# Metal1, Metal3 and Metal5 tracks
+set vertical_pitch 0.48                    ;# Metal2 and Metal4 tracks
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# RESERVED METAL5 TRACKS
+# Track n of Metal5 lies at 0.21 + 0.42 n from the die origin and is kept free
+# when n is a multiple of four. Straps sit midway between two reserved tracks,
+# and a block is placed at a multiple of the period so that its tracks agree.
+set reserved_period [expr {4 * $horizontal_pitch}]
+set reserved_first [expr {$horizontal_pitch / 2.0}]
+set reserved_clearance 0.34                ;# half wire width and wide-metal spacing
+set metal5_strap_width 0.90
+set metal5_strap_centre [expr {$reserved_first + $reserved_period / 2.0}]
+
+# block origins snap to this step, a common multiple of rows and reserved tracks
+set block_step_y [expr {9 * $reserved_period}]
+
+# FLOORPLAN
+set padding_min_pins 6                     ;# cells with this many signal pins get a site each side
+set macro_halo 10.0
+set lane_utilization 0.58
+set lane_aspect 1.13                       ;# lane height over width
+set top_utilization 0.53
+set lane_channel 40.0
+set south_strip 100.0
+set lane_gap 20.0                          ;# between the lane row and rows D0 and D1, halos only
+set top_end_margin 40.0                    ;# west and east of the outer lanes
+set top_core_space_x [expr {21 * $site_width}]
+set top_core_space_y $block_step_y
+set pin_layer_vertical Metal4
+set pin_layer_horizontal Metal3
+
+# POWER GRID
+set rail_width 0.44
+set metal4_strap_width 1.60
+set metal4_strap_pitch 50.40
+set metal5_strap_pitch [expr {30 * $reserved_period}]
+
+# The top's cell areas are narrow bands between macros, and every band must
+# hold a strap of each net on both Metal4 and Metal5, or its rails float.
+set top_metal4_strap_width 1.20
+set top_metal4_strap_pitch 25.20
+set top_metal5_strap_pitch [expr {12 * $reserved_period}]
+set topmetal1_strap_width 2.20
+set topmetal1_strap_pitch 75.60
+
+# PLACEMENT
+set placement_density 0.65
+set signal_layers Metal2-Metal5
+set top_signal_layers Metal2-TopMetal1
+set setup_margin 0.0

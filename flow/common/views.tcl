@@ -1,0 +1,25 @@
+source flow/common/settings.tcl
+
+# LIBRARIES
+# One corner in this session, so that the view gets that corner's delays alone.
+set corner $::env(CORNER)
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_liberty [dict get [list slow $::env(SLOW_LIB) typ $::env(TYP_LIB) fast $::env(FAST_LIB)] $corner]
+
+# DESIGN
+set build $::env(BUILD_DIR)
+read_db $build/$::env(FROM_STAGE).odb
+read_sdc $::env(SDC)
+source $::env(RC_SETTINGS)
+estimate_parasitics -placement
+
+# VIEWS
+set top $::env(TOP)
+write_timing_model -library_name ${top}_$corner -cell_name $top $build/${top}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/$top.lef
+}

@@ -1,0 +1,154 @@
+set load_netlist 1
+source flow/common/load.tcl
+source flow/common/scan_replace.tcl
+source flow/common/area.tcl
+
+# MACROS BY QUERY
+# Lanes are the instances of the hardened block and SRAMs those of the
+# memory; the bank name (D or H, antenna, column) gives each SRAM its slot.
+set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[$master getName] eq "eq_lane"} {
+    if {![regexp {u_lane([0-3])} $name -> column]} {
+      error "lane $name has no column in its name"
+    }
+    set lane($column) $inst
+    set lane_master $master
+  } elseif {[$master getName] eq $sram_master} {
+    if {![regexp {u_([dh])([01])_c([0-3])} $name -> kind antenna column]} {
+      error "SRAM $name has no bank in its name"
+    }
+    set sram([string toupper $kind]$antenna,$column) $inst
+    set sram_size [list [$master getWidth] [$master getHeight]]
+  }
+}
+if {[array size lane] != 4 || [array size sram] != 16} {
+  error "found [array size lane] lanes and [array size sram] SRAMs, not 4 and 16"
+}
+set lane_width [expr {double([$lane_master getWidth]) / $dbu}]
+set lane_height [expr {double([$lane_master getHeight]) / $dbu}]
+set sram_width [expr {double([lindex $sram_size 0]) / $dbu}]
+set sram_height [expr {double([lindex $sram_size 1]) / $dbu}]
+
+# OUTLINE
+# Four lanes and three channels across, plus a margin at each end. From south
+# to north: the south strip, H0, channel A, D0, the lane row, D1, channel B, H1.
+# Both channels take the same height h, which gives the top's utilization.
+set column_pitch [expr {$lane_width + $lane_channel}]
+set least_pitch [expr {$sram_width + 2 * $macro_halo + $lane_channel}]
+if {$column_pitch < $least_pitch} {
+  puts [format "outline: lane pitch %.2f um widened to %.2f um to clear the SRAMs" $column_pitch $least_pitch]
+  set column_pitch $least_pitch
+}
+set column_width [expr {max($lane_width, $sram_width)}]
+set core_width [expr {2 * $top_end_margin + 3 * $column_pitch + $column_width}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set fixed_height [expr {$south_strip + 4 * $sram_height + 2 * $lane_gap + $lane_height + $macro_halo}]
+set blocked [expr {16 * ($sram_width + 2 * $macro_halo) * ($sram_height + 2 * $macro_halo) \
+  + 4 * ($lane_width + 2 * $macro_halo) * ($lane_height + 2 * $macro_halo)}]
+set channel [expr {($cell_area / $top_utilization + $blocked - $core_width * $fixed_height) / (2 * $core_width)}]
+set least_channel [expr {2 * $macro_halo + $top_metal5_strap_pitch + 2 * $row_height}]
+if {$channel < $least_channel} {
+  puts [format "outline: channels of %.1f um widened to %.1f um" $channel $least_channel]
+  set channel $least_channel
+}
+set channel [expr {ceil($channel / $row_height) * $row_height}]
+
+# y of each band from the die origin, every band on the block step
+proc step_up {value} {
+  return [expr {ceil($value / $::block_step_y - 1e-9) * $::block_step_y}]
+}
+set y_h0 [step_up [expr {$top_core_space_y + $south_strip}]]
+set y_d0 [step_up [expr {$y_h0 + $sram_height + $channel}]]
+set y_lanes [step_up [expr {$y_d0 + $sram_height + $lane_gap}]]
+set y_d1 [step_up [expr {$y_lanes + $lane_height + $lane_gap}]]
+set y_h1 [step_up [expr {$y_d1 + $sram_height + $channel}]]
+set core_top [step_up [expr {$y_h1 + $sram_height + $macro_halo}]]
+set die_width [expr {$core_width + 2 * $top_core_space_x}]
+set die_height [expr {$core_top + $top_core_space_y}]
+set core [list $top_core_space_x $top_core_space_y [expr {$top_core_space_x + $core_width}] $core_top]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site $site_name
+source flow/common/tracks.tcl
+set_routing_layers -signal $top_signal_layers
+
+# MACRO PLACEMENT
+# Lane c and column c of every SRAM row share their centre. H0 and D1 are
+# mirrored so that every row's pins face its channel. Rows sit on the block
+# step too, so that the SRAM grid's Metal5 straps miss the reserved tracks.
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+proc place_fixed {inst x y orientation} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+set row_y [dict create H0 $y_h0 D0 $y_d0 D1 $y_d1 H1 $y_h1]
+set row_orientation [dict create H0 MX D0 R0 D1 MX H1 R0]
+for {set column 0} {$column < 4} {incr column} {
+  set centre [expr {$top_core_space_x + $top_end_margin + $column_width / 2.0 + $column * $column_pitch}]
+  set lane_x [snap [expr {$centre - $lane_width / 2.0}] $site_width]
+  place_fixed $lane($column) $lane_x $y_lanes R0
+  set sram_x [snap [expr {$centre - $sram_width / 2.0}] $site_width]
+  dict for {row y} $row_y {
+    place_fixed $sram($row,$column) $sram_x $y [dict get $row_orientation $row]
+  }
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / ($dbu * $dbu)}]
+}
+puts [format "outline: die %.2f x %.2f um, channels %.2f um, lane row at %.2f um" \
+  $die_width $die_height $channel $y_lanes]
+puts [format "outline: row area %.0f um2, utilization %.1f%%" $row_area [expr {100.0 * $cell_area / $row_area}]]
+
+# PINS
+# The FFT link takes the west half of the south edge and the LLR link the east
+# half, bit 0 westmost. AHB-Lite sits at the south end of the west edge beside
+# its registers, scan above it and the core clock and reset at the lane row.
+source flow/common/pins.tcl
+set fft {}
+foreach bus {fft_data fft_valid fft_sos fft_sof fft_ready} {
+  lappend fft {*}[bus_ports $bus]
+}
+set llr {}
+foreach bus {llr_data llr_valid llr_first llr_last llr_ready} {
+  lappend llr {*}[bus_ports $bus]
+}
+set middle [expr {$die_width / 2.0}]
+place_edge_pins $fft south [lindex $core 0] $middle $pin_layer_vertical
+place_edge_pins $llr south $middle [lindex $core 2] $pin_layer_vertical
+
+set ahb {}
+foreach bus {hclk hresetn hsel haddr htrans hwrite hsize hburst hprot hready hwdata hreadyout hresp hrdata} {
+  lappend ahb {*}[bus_ports $bus]
+}
+set scan {}
+foreach bus {scan_in scan_out} {
+  lappend scan {*}[bus_ports $bus]
+}
+set core_controls {}
+foreach bus {test_mode scan_en clk rst_n} {
+  lappend core_controls {*}[bus_ports $bus]
+}
+place_edge_pins $ahb west [lindex $core 1] $y_d0 $pin_layer_horizontal
+place_edge_pins $scan west $y_d0 $y_lanes $pin_layer_horizontal
+place_edge_pins $core_controls west [expr {$y_lanes + $lane_height / 2.0 - 20.0}] [expr {$y_lanes + $lane_height / 2.0 + 20.0}] $pin_layer_horizontal
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] == 0} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "ports without a pin: $unplaced"
+}
+
+source flow/common/save.tcl

@@ -1,0 +1,44 @@
+set load_netlist 1
+source flow/common/load.tcl
+source flow/common/scan_replace.tcl
+source flow/common/area.tcl
+
+# OUTLINE
+# The lane core holds the cells, scan flops included, at the lane's
+# utilization. Width snaps to sites and height to the block step, so that a
+# lane dropped on the top's grid keeps its rows and reserved tracks.
+set core_area [expr {$cell_area / $lane_utilization}]
+set width [expr {sqrt($core_area / $lane_aspect)}]
+set width [expr {ceil($width / $site_width) * $site_width}]
+set height [expr {ceil($core_area / $width / $block_step_y) * $block_step_y}]
+puts [format "outline: %.2f x %.2f um, utilization %.1f%%" $width $height [expr {100.0 * $cell_area / ($width * $height)}]]
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site_name
+source flow/common/tracks.tcl
+set_routing_layers -signal $signal_layers
+
+# PINS
+# Antenna 0 and the outputs face the south, toward channel A and the LLR stage.
+# Antenna 1 comes from the north. Clock, reset and scan join the south group.
+source flow/common/pins.tcl
+set south {}
+foreach bus {scan_in scan_en test_mode rst_n in_valid in_mod in_sigma2 in_y0 clk in_h0 out_valid out_llr scan_out} {
+  lappend south {*}[bus_ports $bus]
+}
+set north {}
+foreach bus {in_y1 in_h1} {
+  lappend north {*}[bus_ports $bus]
+}
+place_edge_pins $south south 0 $width $pin_layer_vertical
+place_edge_pins $north north 0 $width $pin_layer_vertical
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] == 0} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "ports without a pin: $unplaced"
+}
+
+source flow/common/save.tcl
