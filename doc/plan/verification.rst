@@ -1,0 +1,212 @@
+Verification
+------------
+
+The top-level testbench ``nutria_demod_tb`` drives the demodulator only at
+its ports and checks every LLR beat bit-exactly against an end-to-end model.
+It was written from "Nutria-DEMOD interface" and this plan, without reading
+the RTL. Unit benches under ``tests/`` cover the units on their own and are
+not described here.
+
+Testbench
+~~~~~~~~~
+
+Each run replays one generated case. A case has three files in
+``tests/cases``, all written by ``model/gen_cases.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``NAME_cmd.hex``
+     - Commands, 160 bits each: an operation code and four arguments
+   * - ``NAME_fft.hex``
+     - Pool of FFT symbols, 256 beats of 256 bits each
+   * - ``NAME_llr.hex``
+     - Expected LLR beats of every symbol that leaves, 180 beats of 144 bits each
+
+The bench reads the three files selected by ``+test=NAME`` and runs four
+processes beside the command interpreter:
+
+- The FFT source plays queued segments (a pool symbol, its first beat, the
+  number of beats, ``fft_sos`` and ``fft_sof`` on the first beat, and an
+  optional flag raised inside the segment). It holds a beat until it is
+  taken and can insert random gaps.
+- The LLR sink drives ``llr_ready`` always high, low with a given
+  probability, low once for a span, or low one cycle in N.
+- The AHB-Lite master runs queued transfers back to back with pipelined
+  address and data phases, so a staged write and the commit behind it
+  always go out in consecutive cycles. It also asserts ``hresetn``
+  between ``hclk`` edges and releases it just after one, with the next
+  queued transfer in its first cycle. ``hburst`` and ``hprot`` are random.
+- The checker compares every LLR transfer with the head of the queue of
+  expected symbols and watches both links and the reset rules.
+
+Commands that wait (for segments taken, symbols out, a source beat, clock
+cycles, a register value) do so with a limit, and a global watchdog ends
+any run after 400,000 ``clk`` cycles. A run ends with ``BENCH PASS`` or
+``BENCH FAIL`` followed by ``$error``. The workload run prints
+``FIGURE symbol_cycles``, the mean number of cycles between the starts of
+consecutive symbols over its last 14 symbols.
+
+The stimulus is the same in every simulator for one ``+seed``, because the
+bench uses its own xorshift generator.
+
+Model and cases
+~~~~~~~~~~~~~~~
+
+``model/demod_model.py`` computes each symbol's 180 beats from its FFT words
+with the unit models (``pusc``, ``pilot_model``, ``lane_model``) at
+``LANE_BITS`` from the package. It adds what is seen at the ports: the set
+queue and binding, the previous-pilot rule, the protocol checks,
+resynchronization and both resets. Events are given to it in the order the
+device sees them. A symbol start without a covering set waits in the model
+until a later commit covers it.
+
+``model/gen_cases.py`` holds a transmitter written apart from the unit
+models. It maps random bits to QPSK, 16-QAM and 64-QAM in the bit order of
+section "Demapping", places them with the DL PUSC permutation of IEEE Std
+802.16-2009, section 8.4.6.1.2.1, adds pilots from the PRBS of section
+8.4.9.4.3 with a boost of 4/3, passes both antennas through random
+four-tap channels with noise, and scales the result to 16-bit words.
+Unallocated subchannels carry QPSK of another user. As a check of the whole
+chain, the generator compares the sign of every modulated LLR with the bit
+that was sent, and fails above a 2% disagreement. At 25 dB it finds about
+0.3%. Cases that carry no real signal (``extremes``, ``registers``) skip
+that check. The cases must be regenerated after any change of
+``LANE_BITS`` or of a unit model:
+
+.. code-block:: sh
+
+   python3 model/gen_cases.py
+
+Test plan
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+     - Requirement or review item
+   * - ``workload``
+     - 16 symbols over two subframes at full input rate with ``llr_ready``
+       always high, mixed modulations, sets queued in time; every symbol
+       must start 256 cycles after the one before
+     - Throughput of one symbol per 256 cycles, activity for power
+   * - ``modulation``
+     - One symbol each with every subchannel at QPSK, 16-QAM, 64-QAM and
+       "none", then two mixed tables
+     - LLR beat, Demapping
+   * - ``change``
+     - Zone changes (each of ``PERM_BASE``, ``RENUMBER``, ``IDCELL``,
+       ``SEGMENT``, or ``RENUMBER`` alone) and modulation changes on
+       consecutive symbols at full rate; previous pilots taken or refused
+       by zone and by pattern
+     - R1, R2
+   * - ``first``
+     - First symbol after reset, a subframe start whose pattern differs from
+       the symbol before, first symbol after a core reset
+     - R2
+   * - ``backpressure``
+     - ``llr_ready`` low one cycle in seven, 35% random, low for 700 cycles
+       so that both halves fill and the input stops, then random
+       ``fft_valid`` gaps
+     - R3
+   * - ``reset_core``
+     - Core reset in mid-traffic while the source holds beat 100 with
+       ``fft_valid`` high; beats dropped until the next ``fft_sof``; a
+       subframe start that waits until software commits a set; core reset
+       with a full queue and a held set, which is taken after it; AHB read
+       right after the reset
+     - R4, R5, Resynchronization
+   * - ``reset_ahb``
+     - AHB reset in mid-traffic with a write and read in its first cycle;
+       AHB reset while a set is pending
+     - R4, R5
+   * - ``errors``
+     - Each protocol error (``fft_sos`` on beat 100 and on beat 77,
+       ``fft_sos`` low after beat 255, ``fft_sof`` without ``fft_sos``),
+       ``FFT_ERROR`` and its clear, a symbol start without ``fft_sof``
+       dropped during resynchronization with no error, recovery at the next
+       ``fft_sof``
+     - Protocol errors
+   * - ``extremes``
+     - All-zero input (zero channel and noise), a noise-free flat channel,
+       samples clipped at full scale, every word 0x8000_8000 or
+       0x7FFF_7FFF, one antenna silent, random words, a channel near zero
+     - Lane limits
+   * - ``sets``
+     - Late set (beat 0 waits with exactly one beat behind it,
+       ``SET_WAIT``), next subframe queued early and taken at full rate,
+       sets behind a symbol (an old subframe, a subframe 197 ahead, a range
+       that ended), two sets covering one symbol, ``COMMIT_LOST``
+     - Parameter sets, Requests that meet
+   * - ``registers``
+     - Reset values, read-write fields, unlisted addresses, writes to
+       read-only registers, W1C, ERROR for sizes 0, 1 and 3 with nothing
+       written or committed, defaults after ``hresetn``
+     - Registers, R5
+
+Checks
+~~~~~~
+
+Every run checks, on every ``clk`` edge after the first reset:
+
+- each LLR transfer against the expected beat, slot by slot, and
+  ``llr_first`` and ``llr_last`` against the beat number;
+- that no beat arrives when none is expected, and that every expected
+  symbol arrives before the run ends;
+- ``llr_data`` zero while ``llr_valid`` is low, and no unknown bit in a
+  valid beat;
+- ``fft_ready`` and ``llr_valid`` never unknown, and changing only on a
+  rising ``clk`` edge;
+- a stalled LLR beat held unchanged until it is taken;
+- ``fft_ready`` and ``llr_valid`` low from the third edge after ``rst_n``
+  falls until the third edge after it rises.
+
+At a core reset the queue of expected symbols is emptied at the third edge,
+because symbols in flight are lost. Beats taken before that edge are still
+checked.
+
+On the AHB side every transfer is checked for its response: OKAY with no
+wait state for word transfers, a two-cycle ERROR for other sizes, and
+``hrdata`` zero outside the data phase of a read. Register reads compare
+under a mask of the defined fields.
+
+Readings of the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Where the specification leaves room, the bench takes these readings:
+
+- Sets behind a symbol are removed from the head of the queue. A set that
+  lies behind but sits after one that does not is never made.
+- When the sets ahead of a held set are removed at a symbol start, the held
+  set is taken a few cycles later, so beat 0 waits briefly and ``SET_WAIT``
+  may rise. ``SET_WAIT`` is compared only in the ``sets`` run, where the
+  wait is made on purpose.
+- The beat that causes a protocol error is dropped and cannot start a
+  subframe. During resynchronization only a beat with both ``fft_sos`` and
+  ``fft_sof`` starts one.
+- ``fft_ready`` and ``llr_valid`` may fall on the second or third edge
+  after ``rst_n`` falls, and may rise on the third edge after it rises at
+  the earliest.
+- After ``hresetn``, ``PENDING`` reads 0 at once. A set pending at the reset
+  is taken once or not at all. The bench accepts either count in
+  ``QUEUED`` and commits the same set again, so the LLRs do not depend on
+  the outcome.
+- ``SUBFRAME`` is not compared while a beat 0 with ``fft_sof`` waits for a
+  set.
+- Bits outside the defined fields of a register are not compared.
+
+Not checked
+~~~~~~~~~~~
+
+- Scan and test mode: ``scan_en`` and ``test_mode`` are held at 0.
+- The 15-cycle latency from address issue, which an assertion in the RTL
+  holds.
+- A commit in the same ``hclk`` cycle as the core's take, which the ports
+  cannot force.
+- Word transfers at addresses that are not word-aligned.
+- Subframe and symbol numbers past 255.
+- Timing between the two clocks beyond the fixed phase of ``hclk``.
