@@ -102,10 +102,13 @@ module llr_out (
   end
 
   // CHECKS
-  lanes_together: assert property (@(posedge clk) disable iff (!core_rst_n)
+  // The checks stay off while core_rst_n is not exactly 1, which also
+  // covers the first cycles of a four-state simulation before the reset is
+  // known.
+  lanes_together: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
     lane_valid == {4{lane_valid[0]}});
 
-  no_overflow: assert property (@(posedge clk) disable iff (!core_rst_n)
+  no_overflow: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
     !(push && !pop && count == 5'(DEPTH)));
 
   // Latency. A beat requested with llr_ready high from the cycle before its
@@ -114,7 +117,7 @@ module llr_out (
   // and the port register free when it arrives here, 13 cycles after its
   // request.
   // The older samples nest two $past calls to stay within ten ticks each.
-  port_in_cycle_14: assert property (@(posedge clk) disable iff (!core_rst_n)
+  port_in_cycle_14: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
     !(in_valid && llr_ready &&
       $past(llr_ready, 1) && $past(llr_ready, 2) && $past(llr_ready, 3) &&
       $past(llr_ready, 4) && $past(llr_ready, 5) && $past(llr_ready, 6) &&

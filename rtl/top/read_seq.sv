@@ -186,7 +186,9 @@ module read_seq
   assign out_last = last_delay[FLAG_DELAY-1];
 
   // CHECKS
-  credit_matches_beat: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks stay off while rst_n is not exactly 1, which also covers the
+  // first cycles of a four-state simulation before the reset is known.
+  credit_matches_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !credit || outstanding != 5'd0);
 
 endmodule
