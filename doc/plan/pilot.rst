@@ -285,7 +285,9 @@ unit starts no more clusters, requests no more reads, drops reads in
 flight, and gives neither ``pp_done`` nor ``pilot_done`` for the symbol.
 Data writes requested before it (up to two cycles) still land in the
 dropped half, which the next symbol there overwrites. A ``wr_sos`` may
-follow ``wr_abort`` in the next cycle.
+follow ``wr_abort`` in the next cycle. An abort after ``pilot_done`` (beats
+239 to 255 at full rate) cannot take the pulse back, so ``param_ctl`` must
+not make that half readable.
 
 Ports of ``pilot_unit``
 ~~~~~~~~~~~~~~~~~~~~~~~
