@@ -39,13 +39,13 @@ $(1).sum: $(2) FORCE
 endef
 
 RTL_FILES = $(shell grep -v '^\s*\(\#\|//\|$$\)' rtl/files.f)
-LANE_RTL = $(filter rtl/common/nutria_pkg.sv rtl/lane/%,$(RTL_FILES))
+LANE_RTL = rtl/common/nutria_pkg.sv $(sort $(wildcard rtl/lane/*.sv))
 COMMON_TCL := $(wildcard $(FLOW)/common/*.tcl)
 
 # LANE
 LANE := $(BUILD)/lane
 LANE_SDC ?= constraints/lane_func.sdc
-LANE_ENV = TOP=eq_lane BUILD_DIR=$(LANE) SDC=$(LANE_SDC) MACRO_LEFS= MACRO_SLOW_LIBS= MACRO_FAST_LIBS=
+LANE_ENV = TOP=eq_lane BUILD_DIR=$(LANE) SDC=$(LANE_SDC) MACRO_LEFS=$(SRAM) MACRO_SLOW_LIBS= MACRO_FAST_LIBS=
 
 $(eval $(call stamp,$(LANE)/synth,,tools/synth.tcl tools/tools.mk $(LANE_RTL) $(LANE_SDC),$(LANE_RTL) $(LANE_SDC)))
 $(LANE)/synth.v: $(LANE)/synth.sum
@@ -131,14 +131,17 @@ demod-gpl: $(DEMOD)/4_gpl.odb
 demod-place: $(DEMOD)/5_place.odb
 
 # PICTURES
+# Sixteen colours keep each picture small enough to commit.
 PICTURE_STAGE ?= 5_place
 pictures: runs/lane.png runs/demod.png
 runs/lane.png: $(LANE)/$(PICTURE_STAGE).odb
 	env QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(SC_LEF)" DEF=$(LANE)/$(PICTURE_STAGE).def IMAGE=$@ \
 	  openroad -no_init -exit $(FLOW)/common/picture.tcl > $(LANE)/picture.log 2>&1 || { tail -20 $(LANE)/picture.log; exit 1; }
+	convert $@ -colors 16 PNG8:$@
 runs/demod.png: $(DEMOD)/$(PICTURE_STAGE).odb
 	env QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(SC_LEF) $(SRAM) $(LANE)/eq_lane.lef" DEF=$(DEMOD)/$(PICTURE_STAGE).def IMAGE=$@ \
 	  openroad -no_init -exit $(FLOW)/common/picture.tcl > $(DEMOD)/picture.log 2>&1 || { tail -20 $(DEMOD)/picture.log; exit 1; }
+	convert $@ -colors 16 PNG8:$@
 
 FORCE:
 

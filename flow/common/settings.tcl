@@ -29,7 +29,7 @@ set block_step_y [expr {9 * $reserved_period}]
 set padding_min_pins 6                     ;# cells with this many signal pins get a site each side
 set macro_halo 10.0
 set lane_utilization 0.58
-set lane_aspect 1.13                       ;# lane height over width
+set sram_gap 55.0                          ;# between SRAMs of a row, for crossings
 set top_utilization 0.53
 set lane_channel 40.0
 set south_strip 100.0

@@ -4,12 +4,15 @@ source flow/common/scan_replace.tcl
 source flow/common/area.tcl
 
 # OUTLINE
-# The lane core holds the cells, scan flops included, at the lane's
-# utilization. Width snaps to sites and height to the block step, so that a
-# lane dropped on the top's grid keeps its rows and reserved tracks.
+# A lane and its channel span one SRAM column with its gap, so the width
+# follows the memory and the height takes the cells at the lane's
+# utilization, scan flops included. Width snaps to sites and height to the
+# block step, so that a lane dropped on the top's grid keeps its rows and
+# reserved tracks.
+set sram [[ord::get_db] findMaster RM_IHPSG13_2P_512x32_c2_bm_bist]
+set sram_width [expr {double([$sram getWidth]) / $dbu}]
+set width [expr {ceil(($sram_width + $sram_gap - $lane_channel) / $site_width) * $site_width}]
 set core_area [expr {$cell_area / $lane_utilization}]
-set width [expr {sqrt($core_area / $lane_aspect)}]
-set width [expr {ceil($width / $site_width) * $site_width}]
 set height [expr {ceil($core_area / $width / $block_step_y) * $block_step_y}]
 puts [format "outline: %.2f x %.2f um, utilization %.1f%%" $width $height [expr {100.0 * $cell_area / ($width * $height)}]]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site_name
