@@ -40,7 +40,6 @@ module llr_out (
 
   assign in_valid = lane_valid[0];
   assign in_beat = {last, first, lane_llr};
-  assign head = entry[read_ptr];
   assign empty = (count == 5'd0);
   assign port_free = !llr_valid || llr_ready;
 
@@ -50,6 +49,15 @@ module llr_out (
   assign push = in_valid && !(port_free && empty);
 
   // SKID BUFFER
+  always_comb begin
+    head = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (read_ptr == 4'(e)) begin
+        head = entry[e];
+      end
+    end
+  end
+
   // The entry at write_ptr is written whenever a beat arrives, so the large
   // write enables do not wait for llr_ready. Only write_ptr follows push.
   always_ff @(posedge clk) begin

@@ -69,7 +69,7 @@ module read_seq
   logic [19:0]           s1_subch;
   logic                  s1_first;
   logic                  s1_last;
-  logic [59:0]           mod_table;
+  logic [63:0]           mod_table;
 
   logic                  s2_valid;
   logic                  s2_half;
@@ -155,7 +155,9 @@ module read_seq
     end
   end
 
-  assign mod_table = half_mod[60*s1_half +: 60];
+  // Subchannel numbers 30 and 31 never occur. They read MOD_NONE so that
+  // the table has a power-of-two size and no read past its end.
+  assign mod_table = {MOD_NONE, MOD_NONE, half_mod[60*s1_half +: 60]};
 
   always_ff @(posedge clk) begin
     s1_half <= read_half;
