@@ -33,79 +33,98 @@ set sram_width [expr {double([lindex $sram_size 0]) / $dbu}]
 set sram_height [expr {double([lindex $sram_size 1]) / $dbu}]
 
 # OUTLINE
-# Four lanes and three channels across, plus a margin at each end. From south
-# to north: the south strip, H0, channel A, D0, the lane row, D1, channel B, H1.
-# Both channels take the same height h, which gives the top's utilization.
+# Four columns, each a lane under one SRAM per row, plus a margin at each end.
+# From south to north: the south strip, H0, channel A, D0, the lane row, D1,
+# channel B, H1. Rows are kept out of the SRAM gaps and lane channels, which
+# carry the crossings, and the end margins are wide enough for a strap of
+# each net. Both channels take the same height, set so that the rows hold
+# the cells at the top's utilization: each pass measures the rows and
+# corrects the channel height by what is missing.
 set column_pitch [expr {$lane_width + $lane_channel}]
-set least_pitch [expr {$sram_width + 2 * $macro_halo + $lane_channel}]
+set least_pitch [expr {$sram_width + 2 * $macro_halo}]
 if {$column_pitch < $least_pitch} {
   puts [format "outline: lane pitch %.2f um widened to %.2f um to clear the SRAMs" $column_pitch $least_pitch]
   set column_pitch $least_pitch
 }
 set column_width [expr {max($lane_width, $sram_width)}]
-set core_width [expr {2 * $top_end_margin + 3 * $column_pitch + $column_width}]
+set cut_x [expr {max($macro_halo, $lane_channel / 2.0, ($column_pitch - $sram_width) / 2.0)}]
+set end_margin [expr {max($top_end_margin, $cut_x + $top_metal4_strap_pitch + $top_metal4_strap_width)}]
+set core_width [expr {2 * $end_margin + 3 * $column_pitch + $column_width}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set fixed_height [expr {$south_strip + 4 * $sram_height + 2 * $lane_gap + $lane_height + $macro_halo}]
-set blocked [expr {16 * ($sram_width + 2 * $macro_halo) * ($sram_height + 2 * $macro_halo) \
-  + 4 * ($lane_width + 2 * $macro_halo) * ($lane_height + 2 * $macro_halo)}]
-set channel [expr {($cell_area / $top_utilization + $blocked - $core_width * $fixed_height) / (2 * $core_width)}]
-set least_channel [expr {2 * $macro_halo + $top_metal5_strap_pitch + 2 * $row_height}]
-if {$channel < $least_channel} {
-  puts [format "outline: channels of %.1f um widened to %.1f um" $channel $least_channel]
-  set channel $least_channel
-}
-set channel [expr {ceil($channel / $row_height) * $row_height}]
-
-# y of each band from the die origin, every band on the block step
-proc step_up {value} {
-  return [expr {ceil($value / $::block_step_y - 1e-9) * $::block_step_y}]
-}
-set y_h0 [step_up [expr {$top_core_space_y + $south_strip}]]
-set y_d0 [step_up [expr {$y_h0 + $sram_height + $channel}]]
-set y_lanes [step_up [expr {$y_d0 + $sram_height + $lane_gap}]]
-set y_d1 [step_up [expr {$y_lanes + $lane_height + $lane_gap}]]
-set y_h1 [step_up [expr {$y_d1 + $sram_height + $channel}]]
-set core_top [step_up [expr {$y_h1 + $sram_height + $macro_halo}]]
 set die_width [expr {$core_width + 2 * $top_core_space_x}]
-set die_height [expr {$core_top + $top_core_space_y}]
-set core [list $top_core_space_x $top_core_space_y [expr {$top_core_space_x + $core_width}] $core_top]
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site $site_name
-source flow/common/tracks.tcl
-set_routing_layers -signal $top_signal_layers
+set least_channel [expr {2 * $macro_halo + $top_metal5_strap_pitch + 2 * $row_height}]
 
-# MACRO PLACEMENT
-# Lane c and column c of every SRAM row share their centre. H0 and D1 are
-# mirrored so that every row's pins face its channel. Rows sit on the block
-# step too, so that the SRAM grid's Metal5 straps miss the reserved tracks.
+proc step_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+proc step_down {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
 proc snap {value step} {
   return [expr {round($value / $step) * $step}]
 }
 proc place_fixed {inst x y orientation} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setPlacementStatus PLACED
   $inst setOrient $orientation
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
 }
-set row_y [dict create H0 $y_h0 D0 $y_d0 D1 $y_d1 H1 $y_h1]
-set row_orientation [dict create H0 MX D0 R0 D1 MX H1 R0]
-for {set column 0} {$column < 4} {incr column} {
-  set centre [expr {$top_core_space_x + $top_end_margin + $column_width / 2.0 + $column * $column_pitch}]
-  set lane_x [snap [expr {$centre - $lane_width / 2.0}] $site_width]
-  place_fixed $lane($column) $lane_x $y_lanes R0
-  set sram_x [snap [expr {$centre - $sram_width / 2.0}] $site_width]
-  dict for {row y} $row_y {
-    place_fixed $sram($row,$column) $sram_x $y [dict get $row_orientation $row]
-  }
-}
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-set row_area 0.0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / ($dbu * $dbu)}]
+# Lane c and column c of every SRAM row share their centre. H0 and D1 are
+# mirrored so that every row's pins face its channel. The lane row starts on
+# the block step and the SRAM rows on the reserved-track period, so that
+# Metal5 straps of lanes and SRAMs miss the reserved tracks. The south strip
+# takes up what the step leaves over. Returns the row area in um2.
+proc build_floorplan {channel} {
+  upvar #0 y_h0 y_h0 y_d0 y_d0 y_lanes y_lanes y_d1 y_d1 y_h1 y_h1 core core die_height die_height
+  set low [expr {$::top_core_space_y + $::south_strip + 2 * $::sram_height + $channel + $::lane_gap}]
+  set y_lanes [step_up $low $::block_step_y]
+  set y_d0 [step_down [expr {$y_lanes - $::lane_gap - $::sram_height}] $::reserved_period]
+  set y_h0 [step_down [expr {$y_d0 - $channel - $::sram_height}] $::reserved_period]
+  set y_d1 [step_up [expr {$y_lanes + $::lane_height + $::lane_gap}] $::reserved_period]
+  set y_h1 [step_up [expr {$y_d1 + $::sram_height + $channel}] $::reserved_period]
+  set core_top [expr {$::top_core_space_y + [step_up [expr {$y_h1 + $::sram_height + $::macro_halo - $::top_core_space_y}] $::row_height]}]
+  set die_height [expr {$core_top + $::top_core_space_y}]
+  set core [list $::top_core_space_x $::top_core_space_y [expr {$::top_core_space_x + $::core_width}] $core_top]
+  initialize_floorplan -die_area [list 0 0 $::die_width $die_height] -core_area $core -site $::site_name
+
+  set row_y [dict create H0 $y_h0 D0 $y_d0 D1 $y_d1 H1 $y_h1]
+  set row_orientation [dict create H0 MX D0 R0 D1 MX H1 R0]
+  for {set column 0} {$column < 4} {incr column} {
+    set centre [expr {$::top_core_space_x + $::end_margin + $::column_width / 2.0 + $column * $::column_pitch}]
+    set lane_x [snap [expr {$centre - $::lane_width / 2.0}] $::site_width]
+    place_fixed $::lane($column) $lane_x $y_lanes R0
+    set sram_x [snap [expr {$centre - $::sram_width / 2.0}] $::site_width]
+    dict for {row y} $row_y {
+      place_fixed $::sram($row,$column) $sram_x $y [dict get $row_orientation $row]
+    }
+  }
+  cut_rows -halo_width_x $::cut_x -halo_width_y $::macro_halo
+
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy] / ($dbu * $dbu)}]
+  }
+  return $row_area
 }
-puts [format "outline: die %.2f x %.2f um, channels %.2f um, lane row at %.2f um" \
-  $die_width $die_height $channel $y_lanes]
+
+set channel $least_channel
+set row_area [build_floorplan $channel]
+for {set pass 0} {$pass < 2} {incr pass} {
+  set missing [expr {$cell_area / $top_utilization - $row_area}]
+  set channel [expr {max($least_channel, $channel + $missing / (2 * $core_width))}]
+  set channel [step_up $channel $row_height]
+  set row_area [build_floorplan $channel]
+}
+source flow/common/tracks.tcl
+set_routing_layers -signal $top_signal_layers
+
+puts [format "outline: die %.2f x %.2f um, channels %.2f um, lane row at %.2f um, end margins %.2f um" \
+  $die_width $die_height $channel $y_lanes $end_margin]
 puts [format "outline: row area %.0f um2, utilization %.1f%%" $row_area [expr {100.0 * $cell_area / $row_area}]]
 
 # PINS
