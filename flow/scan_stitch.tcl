@@ -18,7 +18,7 @@ set output_pin Q
 set chain_limit 600
 set lockup_master [$db findMaster sg13g2_dllrq_1]
 set tie_high_master [$db findMaster sg13g2_tiehi]
-set async_inputs {rst_n}                   ;# ports that reach flop data without a clock
+set async_inputs {rst_n}                   ;# ports, or buses, that reach flop data without a clock
 
 # CLOCK ROOTS
 # A pin is traced back through buffers, inverters and clock gates to its
@@ -35,10 +35,12 @@ proc driver_of {net} {
 
 proc trace_root {iterm} {
   set net [$iterm getNet]
-  for {set depth 0} {$depth < 64} {incr depth} {
-    if {$net eq "NULL"} {
-      return ""
+  set visited {}
+  while {$net ne "NULL"} {
+    if {$net in $visited} {
+      error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] lies on a loop"
     }
+    lappend visited $net
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         return [$bterm getName]
@@ -68,7 +70,7 @@ proc trace_root {iterm} {
     }
     set net [$next getNet]
   }
-  error "clock of [[$iterm getInst] getName] is deeper than 64 cells"
+  return ""
 }
 
 proc centre {inst} {
@@ -112,10 +114,10 @@ set first_stages {}
 foreach root [array names flops] {
   foreach inst $flops($root) {
     set net [[$inst findITerm $data_pin] getNet]
+    set source NULL
     for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
-      set source NULL
       foreach bterm [$net getBTerms] {
-        if {[$bterm getName] in $async_inputs} {
+        if {[regsub {\[[0-9]+\]$} [$bterm getName] {}] in $async_inputs} {
           set source port
         }
       }
@@ -149,9 +151,66 @@ foreach root [array names flops] {
 puts "scan: [llength $first_stages] synchronizer first stages: [lmap inst $first_stages {$inst getName}]"
 
 # ORDER
-# Each range's flops are ordered root by root in a serpentine over bands of
-# the height that makes the x and y travel about equal for a uniform spread
-# (sqrt(3 A / N)), and the order is cut into chains of balanced length.
+# Each range's flops are ordered root by root, and the order is cut into
+# chains of balanced length. Two orders are tried and the shorter is kept:
+# a serpentine over bands of 1 to 32 rows, which suits flops spread evenly,
+# and a Hilbert curve over the flops' extent, which suits flops crowded in
+# channels with a few strung along the gaps between macros.
+proc tour_length {order} {
+  set length 0
+  set previous {}
+  foreach inst $order {
+    set here [centre $inst]
+    if {$previous ne ""} {
+      incr length [distance $previous $here]
+    }
+    set previous $here
+  }
+  return $length
+}
+
+proc serpentine {points band} {
+  set keyed {}
+  foreach point $points {
+    lassign $point inst x y
+    set row [expr {int($y / $band)}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+proc hilbert {points} {
+  set size 1024
+  set x_low [tcl::mathfunc::min {*}[lmap point $points {lindex $point 1}]]
+  set y_low [tcl::mathfunc::min {*}[lmap point $points {lindex $point 2}]]
+  set x_high [tcl::mathfunc::max {*}[lmap point $points {lindex $point 1}]]
+  set y_high [tcl::mathfunc::max {*}[lmap point $points {lindex $point 2}]]
+  set span [expr {max(1, $x_high - $x_low, $y_high - $y_low) + 1}]
+  set keyed {}
+  foreach point $points {
+    lassign $point inst x y
+    set x [expr {($x - $x_low) * $size / $span}]
+    set y [expr {($y - $y_low) * $size / $span}]
+    set index 0
+    for {set step [expr {$size / 2}]} {$step > 0} {set step [expr {$step / 2}]} {
+      set right [expr {($x & $step) > 0}]
+      set up [expr {($y & $step) > 0}]
+      incr index [expr {$step * $step * ((3 * $right) ^ $up)}]
+      if {!$up} {
+        if {$right} {
+          set x [expr {$size - 1 - $x}]
+          set y [expr {$size - 1 - $y}]
+        }
+        lassign [list $y $x] x y
+      }
+    }
+    lappend keyed [list $index $inst]
+  }
+  return [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+}
+
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
 set chains {}
 foreach {roots range} $scan_domains {
   lassign $range first_port last_port
@@ -161,31 +220,22 @@ foreach {roots range} $scan_domains {
     if {![info exists flops($root)]} {
       error "clock root $root has no scan flops"
     }
-    set points {}
-    set x_low 1e12
-    set x_high -1e12
-    set y_low 1e12
-    set y_high -1e12
-    foreach inst $flops($root) {
-      lassign [centre $inst] x y
-      lappend points [list $inst $x $y]
-      set x_low [expr {min($x_low, $x)}]
-      set x_high [expr {max($x_high, $x)}]
-      set y_low [expr {min($y_low, $y)}]
-      set y_high [expr {max($y_high, $y)}]
+    set points [lmap inst $flops($root) {list $inst {*}[centre $inst]}]
+    set trials [list "Hilbert curve" [hilbert $points]]
+    foreach rows {1 2 4 8 16 32} {
+      lappend trials "serpentine of $rows rows" [serpentine $points [expr {$rows * $row_height}]]
     }
-    set area [expr {max(1.0, double($x_high - $x_low)) * max(1.0, double($y_high - $y_low))}]
-    set band [expr {max(1.0, sqrt(3.0 * $area / [llength $points]))}]
-    set keyed {}
-    foreach point $points {
-      lassign $point inst x y
-      set row [expr {int(($y - $y_low) / $band)}]
-      set along [expr {$row % 2 ? -$x : $x}]
-      lappend keyed [list $row $along $inst]
+    set best_length -1
+    foreach {name order} $trials {
+      set length [tour_length $order]
+      if {$best_length < 0 || $length < $best_length} {
+        set best_length $length
+        set best_name $name
+        set best_order $order
+      }
     }
-    foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-      lappend members [lindex $item 2]
-    }
+    puts [format "scan: %s ordered by %s, %.1f mm" $root $best_name [expr {$best_length / 1000.0 / $dbu}]]
+    lappend members {*}$best_order
     unset flops($root)
   }
 
