@@ -1,0 +1,5 @@
+# RESET CHECK
+# Four-state and without timing checks, so that every unknown comes from the
+# logic and none from a model's hold check.
+RESET_XCHECK_SEED ?= 1
+RESET_XCHECK_SIM = $(SIMULATE) -nospecify --timescale 1ns/1ps --seed $(RESET_XCHECK_SEED) --top reset_xcheck_tb
