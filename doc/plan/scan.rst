@@ -123,9 +123,14 @@ Scan enable and test mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - ``SCE`` of every scan flop joins ``scan_en`` at the flop replacement. The
-  placement's repair buffers the net into a tree under the library's fanout
-  limit of 8. The stitcher fails if any scan flop's ``SCE`` does not reach
-  the ``scan_en`` port through buffers alone.
+  placement buffers the net into a tree under the library's fanout limit
+  of 8. The stitcher fails if any scan flop's ``SCE`` does not reach the
+  ``scan_en`` port through buffers alone.
+- The tree that global placement and repair leave is deeper than a fanout
+  of 8 needs, because timing-driven placement strings buffers along the
+  net. After the placement stage it is up to 10 cells deep in the lane and
+  28 at the top (17 on average, against 5 for a balanced tree of 7,213
+  sinks). The shift-mode timing covers it.
 - ``test_mode`` bypasses the core reset synchronizer, so ``rst_n`` reaches
   the core directly while shifting, and the synchronizer's unknown start
   state never resets a chain. A ``clock_gate`` instance must take
