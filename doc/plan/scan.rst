@@ -130,7 +130,7 @@ Scan enable and test mode
   of 8 needs, because timing-driven placement strings buffers along the
   net. After the placement stage it is up to 10 cells deep in the lane and
   28 at the top (17 on average, against 5 for a balanced tree of 7,213
-  sinks). The shift-mode timing covers it.
+  sinks). Its delay is left to the shift-mode timing.
 - ``test_mode`` bypasses the core reset synchronizer, so ``rst_n`` reaches
   the core directly while shifting, and the synchronizer's unknown start
   state never resets a chain. A ``clock_gate`` instance must take
