@@ -252,4 +252,6 @@ Equalizer lane (``eq_lane``)
 
 .. include:: plan/floorplan.rst
 
+.. include:: plan/scan.rst
+
 .. include:: plan/verification.rst

@@ -121,15 +121,6 @@ setup uncertainty of 0.25 ns, so a core cycle leaves 8.445 ns.
   between issue and the skid buffer, so 16 places keep one beat a cycle with
   ``llr_ready`` high and lose nothing when it falls.
 
-Scan
-~~~~
-
-Full scan with muxed scan flops. The top has 14 chains on ``clk`` and 2 on
-``hclk``, and each lane 8, each of at most 600 flops. The counts leave room
-for the flop counts of the first synthesis (the runs record them). Chains
-never cross clock domains without a lockup latch and never end on the first
-stage of a synchronizer. ``scan_en`` and ``test_mode`` get buffer trees.
-
 Clocking
 ~~~~~~~~
 
