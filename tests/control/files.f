@@ -1,0 +1,13 @@
+rtl/common/nutria_pkg.sv
+rtl/common/sync_bit.sv
+rtl/common/reset_sync.sv
+rtl/top/fft_in.sv
+rtl/top/param_match.sv
+rtl/top/param_queue.sv
+rtl/top/param_halves.sv
+rtl/top/param_status.sv
+rtl/top/param_ctl.sv
+rtl/top/ahb_handshake.sv
+rtl/top/ahb_status.sv
+rtl/top/ahb_regs.sv
+tests/control/tb_control.sv
