@@ -31,8 +31,11 @@ module fft_in (
   assign count_next = count + 2'(push) - 2'(head_pop);
 
   // BEAT STORAGE
+  // The free slot is loaded whenever fft_ready is high, valid or not, so the
+  // late fft_valid never drives the wide load enable. Only write_ptr
+  // follows push.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (fft_ready) begin
       slot[write_ptr] <= {fft_sof, fft_sos, fft_data};
     end
   end
