@@ -676,9 +676,9 @@ module nutria_demod_tb;
     end
   endtask
 
+  // rst_n falls between clk edges, so the source may still present the beat it holds.
   task automatic core_reset(input int cycles);
-    @(posedge clk);
-    #(period_ns * 0.3);
+    #(period_ns * 0.2);
     rst_n = 1'b0;
     repeat (cycles) @(posedge clk);
     #(period_ns * 0.3);
