@@ -50,7 +50,7 @@ module ahb_status (
     if (!hresetn) begin
       snap_ack <= 1'b0;
       queued <= 2'd0;
-      subframe <= 8'd0;
+      subframe <= 8'd255;
     end else if (aligned && req_sync != snap_ack) begin
       snap_ack <= req_sync;
       queued <= snap_queued;
