@@ -1,0 +1,84 @@
+{
+  "top": "eq_lane",
+  "files": [
+    "rtl/common/nutria_pkg.sv",
+    "rtl/lane/lane_combine.sv",
+    "rtl/lane/lane_recip.sv",
+    "rtl/lane/lane_scale.sv",
+    "rtl/lane/lane_demap.sv",
+    "rtl/lane/eq_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "nutria_demod_tb",
+    "instance": "dut.u_lane0",
+    "files": [
+      "rtl/common/sync_bit.sv",
+      "rtl/common/reset_sync.sv",
+      "rtl/common/sram_2p_512x32.sv",
+      "rtl/top/fft_in.sv",
+      "rtl/top/ahb_handshake.sv",
+      "rtl/top/ahb_status.sv",
+      "rtl/top/ahb_regs.sv",
+      "rtl/top/param_queue.sv",
+      "rtl/top/param_match.sv",
+      "rtl/top/param_halves.sv",
+      "rtl/top/param_status.sv",
+      "rtl/top/param_ctl.sv",
+      "rtl/top/perm_classify.sv",
+      "rtl/top/perm_pilot_map.sv",
+      "rtl/top/perm_renumber.sv",
+      "rtl/top/perm_subcarrier.sv",
+      "rtl/top/perm_read_gen.sv",
+      "rtl/top/perm_unit.sv",
+      "rtl/top/write_path.sv",
+      "rtl/top/pilot_prbs.sv",
+      "rtl/top/pilot_fetch.sv",
+      "rtl/top/pilot_interp.sv",
+      "rtl/top/pilot_noise.sv",
+      "rtl/top/pilot_unit.sv",
+      "rtl/top/bank_array.sv",
+      "rtl/top/read_seq.sv",
+      "rtl/top/read_xbar.sv",
+      "rtl/top/llr_out.sv",
+      "rtl/top/nutria_demod.sv",
+      "tb/nutria_demod_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/lane_model.py",
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/lane_func.sdc",
+      "constraints/lane_shift.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

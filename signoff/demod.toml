@@ -1,0 +1,5 @@
+include = "signoff/demod.limits.toml"
+design = "designs/demod.json"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

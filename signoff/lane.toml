@@ -1,0 +1,58 @@
+include = "signoff/lane.limits.toml"
+design = "designs/lane.json"
+
+[files]
+synth = "build/lane/synth.v"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lane_shift.sdc"]
+
+# PORT BUDGETS
+# The crossbar hop of cycle 3 and the wire from the lane to the LLR stage are split between the top and the
+# lane. The top takes 6.0 ns of each for its mux and up to 2.5 mm of repeated wire, and the lane keeps the rest
+# for its port buffer and the register behind it.
+[[timing.port]]
+name = "in_*"
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "out_*"
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 15.0]
+output_ns = [0.0, 15.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The lane's bench is the top's, so the top's memories stand in it.
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
