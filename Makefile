@@ -68,7 +68,7 @@ $(LANE)/4_gpl.odb: $(LANE)/4_gpl.sum | $(LANE)/3_pdn.odb
 	env $(LANE_ENV) FROM_STAGE=3_pdn STAGE=4_gpl \
 	  $(PNR) $(FLOW)/common/gpl.tcl > $(LANE)/4_gpl.log 2>&1 || { tail -20 $(LANE)/4_gpl.log; exit 1; }
 
-$(eval $(call stamp,$(LANE)/5_place,$(LANE)/4_gpl.sum,$(FLOW)/common/place.tcl))
+$(eval $(call stamp,$(LANE)/5_place,$(LANE)/4_gpl.sum,$(FLOW)/common/place.tcl $(FLOW)/scan_stitch.tcl))
 $(LANE)/5_place.odb: $(LANE)/5_place.sum | $(LANE)/4_gpl.odb
 	env $(LANE_ENV) FROM_STAGE=4_gpl STAGE=5_place \
 	  $(PNR) $(FLOW)/common/place.tcl > $(LANE)/5_place.log 2>&1 || { tail -20 $(LANE)/5_place.log; exit 1; }
@@ -120,7 +120,7 @@ $(DEMOD)/4_gpl.odb: $(DEMOD)/4_gpl.sum | $(DEMOD)/3_pdn.odb
 	env $(DEMOD_ENV) FROM_STAGE=3_pdn STAGE=4_gpl \
 	  $(PNR) $(FLOW)/common/gpl.tcl > $(DEMOD)/4_gpl.log 2>&1 || { tail -20 $(DEMOD)/4_gpl.log; exit 1; }
 
-$(eval $(call stamp,$(DEMOD)/5_place,$(DEMOD)/4_gpl.sum,$(FLOW)/common/place.tcl))
+$(eval $(call stamp,$(DEMOD)/5_place,$(DEMOD)/4_gpl.sum,$(FLOW)/common/place.tcl $(FLOW)/scan_stitch.tcl))
 $(DEMOD)/5_place.odb: $(DEMOD)/5_place.sum | $(DEMOD)/4_gpl.odb
 	env $(DEMOD_ENV) FROM_STAGE=4_gpl STAGE=5_place \
 	  $(PNR) $(FLOW)/common/place.tcl > $(DEMOD)/5_place.log 2>&1 || { tail -20 $(DEMOD)/5_place.log; exit 1; }
@@ -145,4 +145,5 @@ runs/demod.png: $(DEMOD)/$(PICTURE_STAGE).odb
 
 FORCE:
 
+include tools/scan.mk
 -include mk/*.mk

@@ -1,6 +1,11 @@
 source flow/common/load.tcl
 source flow/common/padding.tcl
 
+# SCAN CHAINS
+# Stitched by location, now that global placement has put each flop near its logic.
+set scan_domains [dict get {eq_lane {clk {0 7}} nutria_demod {clk {0 13} hclk {14 15}}} $::env(TOP)]
+source flow/scan_stitch.tcl
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 buffer_ports
@@ -8,8 +13,11 @@ repair_design
 detailed_placement
 
 # SETUP REPAIR
+# Slew and load are repaired once more, since setup repair can leave long
+# nets to the SRAM pins that break the macro's input slew limit.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+repair_design
 detailed_placement
 improve_placement
 check_placement -verbose
