@@ -1,0 +1,63 @@
+Runs
+====
+
+Every run that decided something has a record beside this table. Slacks are
+at the slow corner (1.08 V, 125 C) for setup and at the fast corner (1.32 V,
+-40 C) for hold, with 5% OCV derates, the setup uncertainty of 0.25 ns and
+ideal clocks before the clock tree. Parasitics before routing are estimated
+from placement. Area is the standard-cell area (macros and lane blocks
+excluded) and the utilization of the rows left for cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - ``lane-bits``
+     - lane
+     - synthesis at 10, 12 and 14 bits
+     - 0.13, 0.18, 0.08 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 10,962, 13,932 and 17,137 cells
+     - lane_bits.rst
+   * - ``lane-place-1``
+     - lane
+     - placement, scan stitched
+     - +1.030
+     - 0
+     - +0.085
+     - not routed
+     - not routed
+     - 18,068 cells, 221,560 um2, 59.7% of a 700.80 x 529.20 um core
+     - trial_placement.rst
+   * - ``demod-synth-1``
+     - demod
+     - synthesis, count by unit
+     - -1.86 (before repair)
+     - -348.6
+     - not run
+     - not run
+     - not run
+     - 35,962 cells, 7,213 registers
+     - trial_placement.rst
+   * - ``demod-place-1``
+     - demod
+     - placement, scan stitched
+     - +0.391
+     - 0
+     - -0.665
+     - not routed
+     - not routed
+     - 49,226 cells, 821,584 um2, 59.6% of the rows of a 3051.84 x 1973.16 um die
+     - trial_placement.rst
