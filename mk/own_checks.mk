@@ -4,6 +4,8 @@ OWN_CHECKS := $(BUILD)/own_checks
 FINAL_STAGE ?= 9_final
 
 # RULES REPORT
+# The checks read the layouts as they stand and build nothing, so a missing
+# layout fails them. make signoff builds the layouts first.
 RULES_STAGE ?= $(FINAL_STAGE)
 RULES := $(OWN_CHECKS)/rules
 RULES_SCRIPT := scripts/rules_report/rules_report.tcl
@@ -13,15 +15,15 @@ LANE_RULES_ENV = MACRO_LEFS="$(SRAM)" MACRO_LIBS="$(SRAM_LIB)_slow_1p08V_125C.li
 DEMOD_RULES_ENV = MACRO_LEFS="$(SRAM) $(LANE)/eq_lane.lef" \
   MACRO_LIBS="$(SRAM_LIB)_slow_1p08V_125C.lib $(LANE)/eq_lane_slow.lib" SDC=$(DEMOD_SDC)
 
-lane-rules-report: $(LANE)/$(RULES_STAGE).odb
+lane-rules-report:
 	@mkdir -p $(RULES)
-	env $(LANE_RULES_ENV) LAYOUT=$< REPORT=$(RULES)/lane.rpt \
+	env $(LANE_RULES_ENV) LAYOUT=$(LANE)/$(RULES_STAGE).odb REPORT=$(RULES)/lane.rpt \
 	  $(PNR) $(RULES_SCRIPT) > $(RULES)/lane.log 2>&1; status=$$?; \
 	  $(RULES_RESULTS) $(RULES)/lane.log || tail -20 $(RULES)/lane.log; exit $$status
 
-demod-rules-report: $(DEMOD)/$(RULES_STAGE).odb
+demod-rules-report:
 	@mkdir -p $(RULES)
-	env $(DEMOD_RULES_ENV) LAYOUT=$< REPORT=$(RULES)/demod.rpt \
+	env $(DEMOD_RULES_ENV) LAYOUT=$(DEMOD)/$(RULES_STAGE).odb REPORT=$(RULES)/demod.rpt \
 	  $(PNR) $(RULES_SCRIPT) > $(RULES)/demod.log 2>&1; status=$$?; \
 	  $(RULES_RESULTS) $(RULES)/demod.log || tail -20 $(RULES)/demod.log; exit $$status
 
@@ -49,3 +51,162 @@ rules-report-bad:
 	  grep -q "^$$rule: FAIL" $(RULES)/$$name.log || { echo "rules report: $$name.def did not fail on $$rule"; exit 1; }; \
 	  grep -q "^rules report: FAIL ($$rule) " $(RULES)/$$name.log || { echo "rules report: $$name.def failed on more than $$rule"; exit 1; }; \
 	done
+
+# FLAT TIMING AND CLOCK TREE
+# Both levels' final netlists are linked under the top, each lane instance
+# takes the lane's SPEF, and the top's SDC is read in the functional mode.
+# The parasitics come from sign-off's extraction by default. The flow's own
+# SPEF serves with FLAT_PARASITICS=flow, and placed databases with estimated
+# wires with FLAT_PARASITICS=placed, which is for development only.
+.PHONY: flat-timing clock-check flat-placed-parasitics flat-timing-bad clock-check-bad
+
+FLAT := $(OWN_CHECKS)/flat_timing
+FLAT_PARASITICS ?= signoff
+FLAT_SDC ?= $(DEMOD_SDC)
+FLAT_LANES := u_lane0 u_lane1 u_lane2 u_lane3
+FLAT_UNANNOTATED_MAX ?= 10
+FLAT_PLACED_STAGE ?= 5_place
+FLAT_LEFS = $(TECH_LEF) $(SC_LEF) $(SRAM)
+FLAT_slow_LIBS = $(SLOW_LIB) $(SRAM_LIB)_slow_1p08V_125C.lib
+FLAT_fast_LIBS = $(FAST_LIB) $(SRAM_LIB)_fast_1p32V_m55C.lib
+FLAT_slow_NAME := slow_1p08V_125C
+FLAT_fast_NAME := fast_1p32V_m40C
+CLOCK_MAX_LATENCY ?= 5.1
+CLOCK_MAX_SKEW ?= 0.7
+CLOCK_BANK_REGISTERS := u_bank_array.*
+
+ifeq ($(FLAT_PARASITICS),signoff)
+FLAT_LANE_NETLIST ?= $(BUILD)/signoff/lane/layout/final.v
+FLAT_TOP_NETLIST ?= $(BUILD)/signoff/demod/layout/final.v
+flat_spef = $(BUILD)/signoff/$(1)/parasitics/$(FLAT_$(2)_NAME).spef
+FLAT_CLOCK_TREE := 1
+else ifeq ($(FLAT_PARASITICS),flow)
+FLAT_LANE_NETLIST ?= $(LANE)/$(FINAL_STAGE).v
+FLAT_TOP_NETLIST ?= $(DEMOD)/$(FINAL_STAGE).v
+flat_spef = $(BUILD)/$(1)/$(FINAL_STAGE).spef
+FLAT_CLOCK_TREE := 1
+else ifeq ($(FLAT_PARASITICS),placed)
+FLAT_LANE_NETLIST ?= $(FLAT)/placed/lane.v
+FLAT_TOP_NETLIST ?= $(FLAT)/placed/demod.v
+flat_spef = $(FLAT)/placed/$(1).spef
+FLAT_CLOCK_TREE := 0
+flat-timing clock-check flat-timing-bad clock-check-bad: flat-placed-parasitics
+else
+$(error FLAT_PARASITICS is signoff, flow or placed, not $(FLAT_PARASITICS))
+endif
+FLAT_LANE_SPEF = $(call flat_spef,lane,$(1))
+FLAT_TOP_SPEF = $(call flat_spef,demod,$(1))
+
+# $(call flat_env,CORNER)
+flat_env = CORNER=$(1) LEFS="$(FLAT_LEFS)" LIBS="$(FLAT_$(1)_LIBS)" TOP=nutria_demod LANE_INSTANCES="$(FLAT_LANES)" \
+  LANE_NETLIST=$(FLAT_LANE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+  LANE_SPEF=$(call FLAT_LANE_SPEF,$(1)) TOP_SPEF=$(call FLAT_TOP_SPEF,$(1)) SDC=$(FLAT_SDC) \
+  CLOCK_TREE=$(FLAT_CLOCK_TREE) UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX)
+CLOCK_ENV = CHECK="clock tree" CLOCK=clk BANK_REGISTERS='$(CLOCK_BANK_REGISTERS)' \
+  MAX_LATENCY=$(CLOCK_MAX_LATENCY) MAX_SKEW=$(CLOCK_MAX_SKEW)
+FLAT_RESULTS = grep -E '^(parasitics|(setup|hold) at [a-z]+|registers|insertion delay|earliest register|skew|bank registers|memory clock pins|memory clock offset|flat timing|clock tree):'
+
+flat-placed-parasitics:
+	@mkdir -p $(FLAT)/placed
+	env DB=$(LANE)/$(FLAT_PLACED_STAGE).odb MACRO_LIBS="$(SRAM_LIB)_slow_1p08V_125C.lib" SDC=$(LANE_SDC) \
+	  SPEF=$(FLAT)/placed/lane.spef NETLIST=$(FLAT)/placed/lane.v \
+	  $(PNR) scripts/flat_timing/estimate.tcl > $(FLAT)/placed/lane.log 2>&1 || { tail -20 $(FLAT)/placed/lane.log; exit 1; }
+	env DB=$(DEMOD)/$(FLAT_PLACED_STAGE).odb MACRO_LIBS="$(SRAM_LIB)_slow_1p08V_125C.lib $(LANE)/eq_lane_slow.lib" \
+	  SDC=$(DEMOD_SDC) SPEF=$(FLAT)/placed/demod.spef NETLIST=$(FLAT)/placed/demod.v \
+	  $(PNR) scripts/flat_timing/estimate.tcl > $(FLAT)/placed/demod.log 2>&1 || { tail -20 $(FLAT)/placed/demod.log; exit 1; }
+
+# $(call flat_run,SCRIPT,CORNER,LOG,SETTINGS) runs one session and keeps its status.
+flat_run = env $(call flat_env,$(2)) $(4) $(PNR) scripts/flat_timing/$(1).tcl > $(3) 2>&1 || status=1; \
+  $(FLAT_RESULTS) $(3) || tail -20 $(3);
+
+# Setup at the slow corner and hold at the fast one; both run, whatever the first gives.
+flat-timing:
+	@mkdir -p $(FLAT)
+	status=0; \
+	$(call flat_run,flat_timing,slow,$(FLAT)/setup_slow.log,CHECK="flat timing" SIDE=max) \
+	$(call flat_run,flat_timing,fast,$(FLAT)/hold_fast.log,CHECK="flat timing" SIDE=min) \
+	exit $$status
+
+clock-check:
+	@mkdir -p $(FLAT)
+	status=0; \
+	$(call flat_run,clock_tree,slow,$(FLAT)/clock_slow.log,$(CLOCK_ENV)) \
+	$(call flat_run,clock_tree,fast,$(FLAT)/clock_fast.log,$(CLOCK_ENV)) \
+	exit $$status
+
+# FAILING INPUTS
+# $(call flat_fails,SCRIPT,CORNER,LOG,SETTINGS,PATTERN) passes only when the
+# session fails and its log holds the pattern.
+flat_fails = if env $(call flat_env,$(2)) $(4) $(PNR) scripts/flat_timing/$(1).tcl > $(3) 2>&1; then \
+  echo "$(1): $(notdir $(3)) passed"; exit 1; fi; \
+  $(FLAT_RESULTS) $(3); \
+  grep -Eq '$(5)' $(3) || { echo "$(1): no '$(5)' in $(notdir $(3))"; tail -20 $(3); exit 1; }
+
+FLAT_CUT_PERIOD ?= 4.0
+flat-timing-bad:
+	@mkdir -p $(FLAT)/bad
+	sed 's/^create_clock -name clk -period [0-9.]*/create_clock -name clk -period $(FLAT_CUT_PERIOD)/' $(FLAT_SDC) > $(FLAT)/bad/cut_period.sdc
+	$(call flat_fails,flat_timing,slow,$(FLAT)/bad/cut_period.log,CHECK="flat timing" SIDE=max SDC=$(FLAT)/bad/cut_period.sdc,^flat timing: FAIL at slow.* setup slack -)
+	$(call flat_fails,flat_timing,slow,$(FLAT)/bad/no_lane_spef.log,CHECK="flat timing" SIDE=max LANE_SPEF=$(FLAT)/bad/absent.spef,^flat timing: FAIL at slow. cannot read .*absent.spef)
+	$(call flat_fails,flat_timing,slow,$(FLAT)/bad/top_spef_in_lanes.log,CHECK="flat timing" SIDE=max LANE_SPEF=$(call FLAT_TOP_SPEF,slow),^flat timing: FAIL at slow. read_spef )
+
+# A lane netlist with its ports alone must stop the check at the link.
+clock-check-bad:
+	@mkdir -p $(FLAT)/bad
+	awk '/^module /{header=1} header{print} header && /\);/{header=0; ports=1; next} ports && /^ *(input|output|inout) /{print} \
+	  END{print "endmodule"}' $(FLAT_LANE_NETLIST) > $(FLAT)/bad/lane_ports.v
+	$(call flat_fails,clock_tree,slow,$(FLAT)/bad/no_lane_netlist.log,$(CLOCK_ENV) LANE_NETLIST=$(FLAT)/bad/absent.v,^clock tree: FAIL at slow. cannot read .*absent.v)
+	$(call flat_fails,clock_tree,slow,$(FLAT)/bad/lane_ports.log,$(CLOCK_ENV) LANE_NETLIST=$(FLAT)/bad/lane_ports.v,^clock tree: FAIL at slow. link_design )
+
+# SIGN-OFF
+# Both levels are built through the final stage, sign-off runs whole on each,
+# one after the other, and then every check of the project's own. Each step
+# runs whatever the steps before it gave, and the summary lists them all.
+.PHONY: signoff signoff-lane signoff-demod signoff-floorplan
+
+SIGNOFF_LOGS := $(OWN_CHECKS)/signoff
+SIGNOFF_STEPS := lane-final demod-final signoff-lane signoff-demod scan-shift reset-xcheck reset-xcheck-netlist \
+  flat-timing clock-check rules-report signoff-floorplan
+SIGNOFF_SETTINGS = SCAN_STAGE=$(FINAL_STAGE) RESET_XCHECK_NETLISTS="$(LANE)/$(FINAL_STAGE).v $(DEMOD)/$(FINAL_STAGE).v"
+SIGNOFF_RESULTS = grep -E '^(SIGNOFF [A-Z]+|[a-z ]+: (PASS|FAIL|NOT JUDGED)|chain .*FAIL|scan shift|reset xcheck|[0-9]+ floorplan faults|floorplan of)'
+FLOORPLAN_CHECK_STAGE ?= 5_place
+
+signoff:
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $(SIGNOFF_SETTINGS) $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	  echo "$$step $$result $$(( $$(date +%s) - start ))" >> $(SIGNOFF_LOGS)/steps.txt; \
+	  echo "=== $$step: $$result"; \
+	done
+	@echo
+	@printf '%-22s %-6s %s\n' step result seconds
+	@while read step result seconds; do \
+	  printf '%-22s %-6s %s\n' $$step $$result $$seconds; \
+	  $(SIGNOFF_RESULTS) $(SIGNOFF_LOGS)/$$step.log | head -12 | sed 's/^/    /'; \
+	done < $(SIGNOFF_LOGS)/steps.txt
+	@failed=$$(grep -c ' FAIL ' $(SIGNOFF_LOGS)/steps.txt); \
+	  echo "$$(( $(words $(SIGNOFF_STEPS)) - failed )) steps passed, $$failed failed"; test $$failed -eq 0
+
+signoff-lane:
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/lane.toml > $(SIGNOFF_LOGS)/signoff_lane_run.log 2>&1; status=$$?; \
+	  tail -1 $(SIGNOFF_LOGS)/signoff_lane_run.log; exit $$status
+
+signoff-demod:
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/demod.toml > $(SIGNOFF_LOGS)/signoff_demod_run.log 2>&1; status=$$?; \
+	  tail -1 $(SIGNOFF_LOGS)/signoff_demod_run.log; exit $$status
+
+# Utilization and channel widths are judged on the placed layouts.
+signoff-floorplan:
+	@mkdir -p $(SIGNOFF_LOGS)
+	status=0; \
+	env $(LANE_ENV) DEF=$(LANE)/$(FLOORPLAN_CHECK_STAGE).def $(PNR) scripts/check_floorplan.tcl \
+	  > $(SIGNOFF_LOGS)/floorplan_lane.log 2>&1 || status=1; \
+	tail -1 $(SIGNOFF_LOGS)/floorplan_lane.log; \
+	env $(DEMOD_ENV) DEF=$(DEMOD)/$(FLOORPLAN_CHECK_STAGE).def $(PNR) scripts/check_floorplan.tcl \
+	  > $(SIGNOFF_LOGS)/floorplan_demod.log 2>&1 || status=1; \
+	tail -1 $(SIGNOFF_LOGS)/floorplan_demod.log; \
+	exit $$status

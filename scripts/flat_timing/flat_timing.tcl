@@ -1,0 +1,26 @@
+source scripts/flat_timing/load.tcl
+
+# SLACK
+# Setup and recovery are judged at the slow corner, hold and removal at the
+# fast one, each in a session of its own as sign-off times them.
+set side [dict get {max setup min hold} $::env(SIDE)]
+with_output_to_variable worst_text [list report_worst_slack -$::env(SIDE) -digits 3]
+with_output_to_variable total_text [list report_tns -$::env(SIDE) -digits 3]
+if {![regexp {worst slack \S+ (\S+)} $worst_text -> worst] || ![string is double -strict $worst]
+    || ![regexp {tns \S+ (\S+)} $total_text -> total] || ![string is double -strict $total]} {
+  puts "$check: FAIL at $corner, no constrained $side path, or the slack report was not understood"
+  puts "$worst_text\n$total_text"
+  exit 1
+}
+report_checks -path_delay $::env(SIDE) -group_path_count 5 -fields {slew cap fanout} -digits 3
+puts "$side at $corner: worst slack $worst ns, total negative slack $total ns, flat over the top and [llength $lanes] lanes"
+if {$worst < 0} {
+  lappend failures "$side slack $worst ns"
+}
+
+# VERDICT
+if {[llength $failures] > 0} {
+  puts "$check: FAIL at $corner, [join $failures {, }]"
+  exit 1
+}
+puts "$check: PASS at $corner, $side slack $worst ns"
