@@ -22,6 +22,7 @@ proc fault {text} {
 
 # CONSTRAINTS
 # A name that matches nothing is only a warning to the timer, so any line printed while the file is read counts.
+# A query with -quiet prints nothing, so a pattern of it that matches nothing still passes.
 set sdc $::env(SDC)
 if {[catch {tee -quiet -variable messages [list read_sdc $sdc]} error]} {
   fault "$sdc: $error"
