@@ -120,8 +120,8 @@ lane-check-floorplan: $(LANE)/$(FLOORPLAN_STAGE).odb
 	env $(LANE_ENV) DEF=$(FLOORPLAN_DEF) $(PNR) scripts/check_floorplan.tcl > $(LAYOUT_CHECKS)/floorplan/lane.log 2>&1; status=$$?; \
 	  $(LAYOUT_CHECK_RESULTS) $(LAYOUT_CHECKS)/floorplan/lane.log || tail -20 $(LAYOUT_CHECKS)/floorplan/lane.log; exit $$status
 
-# The check must fail on a reserved Metal5 track whose blockage moved to Metal4, and on a chain cut at its
-# first scan input.
+# The check must fail on a reserved Metal5 track whose blockage moved to Metal4, on a chain cut at its first
+# scan input, and on in_valid moved to the west edge. Utilization and routing layers have no bad input.
 define expect_floorplan_fault
 env $(LANE_ENV) DEF=$(2) $(PNR) scripts/check_floorplan.tcl > $(FLOORPLAN_BAD)/$(1).log 2>&1; \
   if [ $$? -eq 0 ]; then echo "check_floorplan passed the $(1) case"; exit 1; fi
@@ -133,5 +133,7 @@ lane-check-floorplan-bad: $(LANE)/$(FLOORPLAN_STAGE).odb
 	@mkdir -p $(FLOORPLAN_BAD)
 	sed '0,/LAYER Metal5 RECT/s//LAYER Metal4 RECT/' $(FLOORPLAN_DEF) > $(FLOORPLAN_BAD)/keep_out.def
 	sed '0,/( [^ ()]* SCD ) /s///' $(FLOORPLAN_DEF) > $(FLOORPLAN_BAD)/chain.def
+	sed '/^    - in_valid + NET/,/FIXED/s/+ FIXED ( [0-9]* [0-9]* ) N/+ FIXED ( 0 100000 ) E/' $(FLOORPLAN_DEF) > $(FLOORPLAN_BAD)/pin_side.def
 	$(call expect_floorplan_fault,keep_out,$(FLOORPLAN_BAD)/keep_out.def,^FAIL 1 of [0-9]+ reserved Metal5 tracks have no blockage)
 	$(call expect_floorplan_fault,chain,$(FLOORPLAN_BAD)/chain.def,^FAIL chain [0-9]+ ends at nothing after [0-9]+ flops)
+	$(call expect_floorplan_fault,pin_side,$(FLOORPLAN_BAD)/pin_side.def,^FAIL in_valid is on the west side$(comma) not the south)
