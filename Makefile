@@ -14,6 +14,10 @@ export SLOW_LIB := $(CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export FAST_LIB := $(CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export TYP_LIB := $(CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 export RC_SETTINGS := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+export EXTRACTION_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+CELL_GDS := $(CELLS)/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(PDK)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
 # Scan twins, clock gates without a test enable, tristates, delay cells
 # and probe-like cells stay out of synthesis and repair.
@@ -22,8 +26,8 @@ export DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g
 
 include tools/tools.mk
 
-.PHONY: all lane-synth lane-floorplan lane-gpl lane-place lane-views \
-  demod-synth demod-floorplan demod-gpl demod-place pictures FORCE
+.PHONY: all lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-route lane-final lane-views lane-bad-inputs \
+  demod-synth demod-floorplan demod-gpl demod-place demod-cts demod-grt demod-route demod-final pictures FORCE
 all: demod-place
 
 # CONTENT STAMPS
@@ -40,7 +44,28 @@ endef
 
 RTL_FILES = $(shell grep -v '^\s*\(\#\|//\|$$\)' rtl/files.f)
 LANE_RTL = rtl/common/nutria_pkg.sv $(sort $(wildcard rtl/lane/*.sv))
-COMMON_TCL := $(wildcard $(FLOW)/common/*.tcl)
+# Each stage is stamped with the common scripts that it sources.
+COMMON_TCL := $(addprefix $(FLOW)/common/,settings.tcl load.tcl save.tcl area.tcl scan_replace.tcl tracks.tcl pins.tcl)
+PDN_TCL := $(FLOW)/common/check_reserved.tcl $(FLOW)/common/reserved_tracks.tcl
+REPORT_TCL := $(FLOW)/common/padding.tcl $(FLOW)/common/report.tcl
+CTS_TCL := $(addprefix $(FLOW)/common/,cts.tcl clock_report.tcl sram_clock_detach.tcl sram_clock_attach.tcl scan_enable.tcl) $(PNR_SETTINGS)
+GRT_TCL := $(FLOW)/common/grt.tcl
+ROUTE_TCL := $(FLOW)/common/route.tcl $(FLOW)/common/parasitics.tcl
+FINAL_TCL := $(FLOW)/common/final.tcl $(FLOW)/common/gds_merge.py
+
+# LATER STAGES
+# $(1) build folder, $(2) stage, $(3) stage before, $(4) script, $(5) environment
+define pnr_stage
+$(1)/$(2).odb: $(1)/$(2).sum | $(1)/$(3).odb
+	env $(5) FROM_STAGE=$(3) STAGE=$(2) \
+	  $$(PNR) $(4) > $(1)/$(2).log 2>&1 || { tail -20 $(1)/$(2).log; exit 1; }
+endef
+
+# $(1) build folder, $(2) top cell, $(3) LEFs, $(4) GDS files
+define gds_merge
+	env LEFS="$(3)" GDS_FILES="$(4)" LAYER_MAP=$(LAYER_MAP) \
+	  $(PYTHON_EXE) $(FLOW)/common/gds_merge.py $(1)/9_final.def $(2) $(1)/$(2).gds > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
+endef
 
 # LANE
 LANE := $(BUILD)/lane
@@ -58,24 +83,38 @@ $(LANE)/2_floorplan.odb: $(LANE)/2_floorplan.sum | $(LANE)/synth.v
 	env $(LANE_ENV) NETLIST=$(LANE)/synth.v STAGE=2_floorplan \
 	  $(PNR) $(FLOW)/lane/floorplan.tcl > $(LANE)/2_floorplan.log 2>&1 || { tail -20 $(LANE)/2_floorplan.log; exit 1; }
 
-$(eval $(call stamp,$(LANE)/3_pdn,$(LANE)/2_floorplan.sum,$(FLOW)/lane/pdn.tcl))
+$(eval $(call stamp,$(LANE)/3_pdn,$(LANE)/2_floorplan.sum,$(FLOW)/lane/pdn.tcl $(PDN_TCL)))
 $(LANE)/3_pdn.odb: $(LANE)/3_pdn.sum | $(LANE)/2_floorplan.odb
 	env $(LANE_ENV) FROM_STAGE=2_floorplan STAGE=3_pdn \
 	  $(PNR) $(FLOW)/lane/pdn.tcl > $(LANE)/3_pdn.log 2>&1 || { tail -20 $(LANE)/3_pdn.log; exit 1; }
 
-$(eval $(call stamp,$(LANE)/4_gpl,$(LANE)/3_pdn.sum,$(FLOW)/common/gpl.tcl))
+$(eval $(call stamp,$(LANE)/4_gpl,$(LANE)/3_pdn.sum,$(FLOW)/common/gpl.tcl $(REPORT_TCL)))
 $(LANE)/4_gpl.odb: $(LANE)/4_gpl.sum | $(LANE)/3_pdn.odb
 	env $(LANE_ENV) FROM_STAGE=3_pdn STAGE=4_gpl \
 	  $(PNR) $(FLOW)/common/gpl.tcl > $(LANE)/4_gpl.log 2>&1 || { tail -20 $(LANE)/4_gpl.log; exit 1; }
 
-$(eval $(call stamp,$(LANE)/5_place,$(LANE)/4_gpl.sum,$(FLOW)/common/place.tcl $(FLOW)/scan_stitch.tcl))
+$(eval $(call stamp,$(LANE)/5_place,$(LANE)/4_gpl.sum,$(FLOW)/common/place.tcl $(FLOW)/scan_stitch.tcl $(REPORT_TCL)))
 $(LANE)/5_place.odb: $(LANE)/5_place.sum | $(LANE)/4_gpl.odb
 	env $(LANE_ENV) FROM_STAGE=4_gpl STAGE=5_place \
 	  $(PNR) $(FLOW)/common/place.tcl > $(LANE)/5_place.log 2>&1 || { tail -20 $(LANE)/5_place.log; exit 1; }
 
-# Views come from the last stage so far, one session a corner, from an SDC
+$(eval $(call stamp,$(LANE)/6_cts,$(LANE)/5_place.sum,$(CTS_TCL)))
+$(eval $(call pnr_stage,$(LANE),6_cts,5_place,$(FLOW)/common/cts.tcl,$(LANE_ENV)))
+
+$(eval $(call stamp,$(LANE)/7_grt,$(LANE)/6_cts.sum,$(GRT_TCL)))
+$(eval $(call pnr_stage,$(LANE),7_grt,6_cts,$(FLOW)/common/grt.tcl,$(LANE_ENV)))
+
+$(eval $(call stamp,$(LANE)/8_route,$(LANE)/7_grt.sum,$(ROUTE_TCL)))
+$(eval $(call pnr_stage,$(LANE),8_route,7_grt,$(FLOW)/common/route.tcl,$(LANE_ENV)))
+
+$(eval $(call stamp,$(LANE)/9_final,$(LANE)/8_route.sum,$(FINAL_TCL)))
+$(eval $(call pnr_stage,$(LANE),9_final,8_route,$(FLOW)/common/final.tcl,$(LANE_ENV)))
+$(LANE)/eq_lane.gds: $(LANE)/9_final.odb
+	$(call gds_merge,$(LANE),eq_lane,$(TECH_LEF) $(SC_LEF),$(CELL_GDS))
+
+# Views come from the final stage, one session a corner, from an SDC
 # without driving cells, whose slow-corner delay would enter every arc.
-LANE_VIEW_STAGE ?= 5_place
+LANE_VIEW_STAGE ?= 9_final
 $(eval $(call stamp,$(LANE)/views,$(LANE)/$(LANE_VIEW_STAGE).sum,$(FLOW)/common/views.tcl,$(LANE_VIEW_STAGE)))
 $(LANE)/eq_lane.lef: $(LANE)/views.sum | $(LANE)/$(LANE_VIEW_STAGE).odb
 	sed '/set_driving_cell/d' $(LANE_SDC) > $(LANE)/views.sdc
@@ -88,7 +127,31 @@ lane-synth: $(LANE)/synth.v
 lane-floorplan: $(LANE)/3_pdn.odb
 lane-gpl: $(LANE)/4_gpl.odb
 lane-place: $(LANE)/5_place.odb
+lane-cts: $(LANE)/6_cts.odb
+lane-grt: $(LANE)/7_grt.odb
+lane-route: $(LANE)/8_route.odb
+lane-final: $(LANE)/eq_lane.gds
 lane-views: $(LANE)/eq_lane.lef
+
+# BAD INPUTS
+# Each check of the later stages must refuse one input: a scan enable tree
+# held to two loads a net, a detailed route stopped after one second, and a
+# GDS merge without the cells' GDS.
+LANE_BAD := $(LANE)/bad_inputs
+lane-bad-inputs: $(LANE)/9_final.odb
+	@mkdir -p $(LANE_BAD)
+	if env $(LANE_ENV) FROM_STAGE=9_final STAGE=check SCAN_ENABLE_FANOUT=2 \
+	  $(PNR) $(FLOW)/common/check_scan_enable.tcl > $(LANE_BAD)/scan_enable.log 2>&1; then \
+	  echo "scan enable check passed a limit of two loads"; exit 1; fi
+	grep 'scan enable:' $(LANE_BAD)/scan_enable.log
+	if env $(LANE_ENV) BUILD_DIR=$(LANE_BAD) FROM_STAGE=../7_grt STAGE=8_route ROUTE_TIME_LIMIT=1 \
+	  $(PNR) $(FLOW)/common/route.tcl > $(LANE_BAD)/route.log 2>&1; then \
+	  echo "route check passed a route stopped early"; exit 1; fi
+	grep 'detailed route left' $(LANE_BAD)/route.log
+	if env LEFS="$(TECH_LEF) $(SC_LEF)" GDS_FILES="$(SRAM_GDS)" LAYER_MAP=$(LAYER_MAP) \
+	  $(PYTHON_EXE) $(FLOW)/common/gds_merge.py $(LANE)/9_final.def eq_lane $(LANE_BAD)/eq_lane.gds > $(LANE_BAD)/gds.log 2>&1; then \
+	  echo "GDS merge passed without the cells' GDS"; exit 1; fi
+	grep -m 3 'has no layout' $(LANE_BAD)/gds.log
 
 # DEMODULATOR
 DEMOD := $(BUILD)/demod
@@ -110,29 +173,47 @@ $(DEMOD)/2_floorplan.odb: $(DEMOD)/2_floorplan.sum | $(DEMOD)/synth.v
 	env $(DEMOD_ENV) NETLIST=$(DEMOD)/synth.v STAGE=2_floorplan \
 	  $(PNR) $(FLOW)/demod/floorplan.tcl > $(DEMOD)/2_floorplan.log 2>&1 || { tail -20 $(DEMOD)/2_floorplan.log; exit 1; }
 
-$(eval $(call stamp,$(DEMOD)/3_pdn,$(DEMOD)/2_floorplan.sum,$(FLOW)/demod/pdn.tcl))
+$(eval $(call stamp,$(DEMOD)/3_pdn,$(DEMOD)/2_floorplan.sum,$(FLOW)/demod/pdn.tcl $(PDN_TCL)))
 $(DEMOD)/3_pdn.odb: $(DEMOD)/3_pdn.sum | $(DEMOD)/2_floorplan.odb
 	env $(DEMOD_ENV) FROM_STAGE=2_floorplan STAGE=3_pdn \
 	  $(PNR) $(FLOW)/demod/pdn.tcl > $(DEMOD)/3_pdn.log 2>&1 || { tail -20 $(DEMOD)/3_pdn.log; exit 1; }
 
-$(eval $(call stamp,$(DEMOD)/4_gpl,$(DEMOD)/3_pdn.sum,$(FLOW)/common/gpl.tcl))
+$(eval $(call stamp,$(DEMOD)/4_gpl,$(DEMOD)/3_pdn.sum,$(FLOW)/common/gpl.tcl $(REPORT_TCL)))
 $(DEMOD)/4_gpl.odb: $(DEMOD)/4_gpl.sum | $(DEMOD)/3_pdn.odb
 	env $(DEMOD_ENV) FROM_STAGE=3_pdn STAGE=4_gpl \
 	  $(PNR) $(FLOW)/common/gpl.tcl > $(DEMOD)/4_gpl.log 2>&1 || { tail -20 $(DEMOD)/4_gpl.log; exit 1; }
 
-$(eval $(call stamp,$(DEMOD)/5_place,$(DEMOD)/4_gpl.sum,$(FLOW)/common/place.tcl $(FLOW)/scan_stitch.tcl))
+$(eval $(call stamp,$(DEMOD)/5_place,$(DEMOD)/4_gpl.sum,$(FLOW)/common/place.tcl $(FLOW)/scan_stitch.tcl $(REPORT_TCL)))
 $(DEMOD)/5_place.odb: $(DEMOD)/5_place.sum | $(DEMOD)/4_gpl.odb
 	env $(DEMOD_ENV) FROM_STAGE=4_gpl STAGE=5_place \
 	  $(PNR) $(FLOW)/common/place.tcl > $(DEMOD)/5_place.log 2>&1 || { tail -20 $(DEMOD)/5_place.log; exit 1; }
+
+$(eval $(call stamp,$(DEMOD)/6_cts,$(DEMOD)/5_place.sum,$(CTS_TCL)))
+$(eval $(call pnr_stage,$(DEMOD),6_cts,5_place,$(FLOW)/common/cts.tcl,$(DEMOD_ENV)))
+
+$(eval $(call stamp,$(DEMOD)/7_grt,$(DEMOD)/6_cts.sum,$(GRT_TCL)))
+$(eval $(call pnr_stage,$(DEMOD),7_grt,6_cts,$(FLOW)/common/grt.tcl,$(DEMOD_ENV)))
+
+$(eval $(call stamp,$(DEMOD)/8_route,$(DEMOD)/7_grt.sum,$(ROUTE_TCL)))
+$(eval $(call pnr_stage,$(DEMOD),8_route,7_grt,$(FLOW)/common/route.tcl,$(DEMOD_ENV)))
+
+$(eval $(call stamp,$(DEMOD)/9_final,$(DEMOD)/8_route.sum,$(FINAL_TCL)))
+$(eval $(call pnr_stage,$(DEMOD),9_final,8_route,$(FLOW)/common/final.tcl,$(DEMOD_ENV)))
+$(DEMOD)/nutria_demod.gds: $(DEMOD)/9_final.odb $(LANE)/eq_lane.gds
+	$(call gds_merge,$(DEMOD),nutria_demod,$(TECH_LEF) $(SC_LEF) $(SRAM) $(LANE)/eq_lane.lef,$(CELL_GDS) $(SRAM_GDS) $(LANE)/eq_lane.gds)
 
 demod-synth: $(DEMOD)/synth.v
 demod-floorplan: $(DEMOD)/3_pdn.odb
 demod-gpl: $(DEMOD)/4_gpl.odb
 demod-place: $(DEMOD)/5_place.odb
+demod-cts: $(DEMOD)/6_cts.odb
+demod-grt: $(DEMOD)/7_grt.odb
+demod-route: $(DEMOD)/8_route.odb
+demod-final: $(DEMOD)/nutria_demod.gds
 
 # PICTURES
 # Sixteen colours keep each picture small enough to commit.
-PICTURE_STAGE ?= 5_place
+PICTURE_STAGE ?= 9_final
 pictures: runs/lane.png runs/demod.png
 runs/lane.png: $(LANE)/$(PICTURE_STAGE).odb
 	env QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(SC_LEF)" DEF=$(LANE)/$(PICTURE_STAGE).def IMAGE=$@ \

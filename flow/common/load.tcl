@@ -26,5 +26,8 @@ if {[info exists load_netlist]} {
   read_db $build/$::env(FROM_STAGE).odb
 }
 read_sdc $::env(SDC)
+if {[info exists clock_tree_built]} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(RC_SETTINGS)
 set_dont_use $::env(DONT_USE)

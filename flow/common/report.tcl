@@ -1,6 +1,8 @@
 # TIMING REPORT
 set report $build/$::env(STAGE)
-estimate_parasitics -placement
+if {![info exists parasitics_ready]} {
+  estimate_parasitics -placement
+}
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3

@@ -59,3 +59,26 @@ set placement_density 0.65
 set signal_layers Metal2-Metal5
 set top_signal_layers Metal2-TopMetal1
 set setup_margin 0.0
+
+# CLOCK TREE
+# The tree's own skew is bounded well inside the plan's 0.7 ns, because the
+# builder otherwise spends skew on timing and routing adds to it.
+set clock_trunk_layers Metal4-Metal5
+set clock_max_skew 0.25
+set clock_cluster_size 8
+set macro_clock_lead 0.9
+set macro_clock_buffer sg13g2_buf_16
+set sram_clock_max_skew 0.1
+set sram_clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set sram_clock_delay_buffer sg13g2_buf_4
+set sram_clock_delay_step 0.1
+set hold_margin 0.1
+set scan_enable_fanout 8
+
+# ROUTING
+# Metal2 and Metal3 lose the most capacity to pin access, and the upper
+# layers carry the long buses.
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

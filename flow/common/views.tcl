@@ -12,10 +12,20 @@ read_liberty [dict get [list slow $::env(SLOW_LIB) typ $::env(TYP_LIB) fast $::e
 
 # DESIGN
 set build $::env(BUILD_DIR)
+# A routed stage brings its clock tree and extracted wires.
+set spef $build/$::env(FROM_STAGE).spef
 read_db $build/$::env(FROM_STAGE).odb
+if {[file exists $spef]} {
+  set clock_tree_built 1
+}
 read_sdc $::env(SDC)
 source $::env(RC_SETTINGS)
-estimate_parasitics -placement
+if {[info exists clock_tree_built]} {
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 # VIEWS
 set top $::env(TOP)

@@ -1,0 +1,3 @@
+set clock_tree_built 1
+source flow/common/load.tcl
+source flow/common/scan_enable.tcl

@@ -1,0 +1,46 @@
+source flow/common/load.tcl
+source flow/common/padding.tcl
+source flow/common/clock_report.tcl
+
+# ROUTER SETTINGS
+if {[info exists ::env(PNR_SETTINGS)]} {
+  source $::env(PNR_SETTINGS)
+}
+
+# CLOCK TREE
+# Nets above the leaves keep to Metal4 and Metal5. Leaf nets may use the
+# lower layers to reach the register pins.
+set_routing_layers -clock $clock_trunk_layers
+source flow/common/sram_clock_detach.tcl
+clock_tree_synthesis -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source flow/common/sram_clock_attach.tcl
+
+# PORT BUDGETS BEHIND THE TREE
+# The constraints are read again, so that port delays count from the
+# registers' mean clock arrival.
+set clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_arrivals
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# SETUP AND HOLD REPAIR
+# Hold is met at the fast corner with margin, which the SRAM inputs need.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+source flow/common/scan_enable.tcl
+report_clock_arrivals
+source flow/common/report.tcl
+source flow/common/save.tcl

@@ -1,0 +1,38 @@
+set clock_tree_built 1
+source flow/common/load.tcl
+source flow/common/padding.tcl
+source flow/common/clock_report.tcl
+
+# CAPACITY
+# The reserved Metal5 tracks stay blocked by the obstructions of the grid stage.
+dict for {layer adjustment} $routing_adjustments {
+  if {[[[ord::get_db] getTech] findLayer $layer] ne "NULL"} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $build/7_grt.congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+# Changed nets are routed again when the session of edits ends.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# ANTENNAS
+global_route -start_incremental
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+estimate_parasitics -global_routing
+set parasitics_ready 1
+report_clock_arrivals
+source flow/common/report.tcl
+source flow/common/save.tcl
