@@ -23,6 +23,7 @@ module nutria_demod_tb;
   localparam int OP_CHECK_FFT_READY = 18;
   localparam int OP_WAIT_HCLK = 19;
   localparam int OP_CHECK_RATE = 20;
+  localparam int OP_STOPPED_RESET = 21;
 
   // llr_ready patterns
   localparam int READY_HIGH = 0;
@@ -129,15 +130,21 @@ module nutria_demod_tb;
   int beats_checked;
 
   // CLOCKS
+  // clk stays low while clock_held is set.
+  bit clock_held;
+
   initial begin
     period_ns = 8.695;
+    clock_held = 1'b0;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       $display("bench: clk period %0.3f ns", period_ns);
     end
     clk = 1'b0;
     forever begin
       #(period_ns / 2.0);
-      clk = ~clk;
+      if (clk || !clock_held) begin
+        clk = ~clk;
+      end
     end
   end
 
@@ -215,15 +222,21 @@ module nutria_demod_tb;
     flushes = 0;
   end
 
-  // Outputs sampled at an edge were produced by the edge before it.
+  // Outputs sampled at an edge were produced by the edge before it. rst_n
+  // always moves well between edges here, so the ports fall on the second
+  // edge after rst_n falls, and fft_ready rises on the fourth after it rises.
   function automatic bit ports_must_be_low();
-    if (reset_edges >= 3) begin
+    if (reset_edges >= 2) begin
       return 1'b1;
     end
-    if (reset_edges == 0 && last_reset_length >= 3 && release_edges >= 1 && release_edges <= 2) begin
+    if (reset_edges == 0 && last_reset_length >= 2 && release_edges >= 1 && release_edges <= 3) begin
       return 1'b1;
     end
     return 1'b0;
+  endfunction
+
+  function automatic bit ready_must_rise();
+    return reset_edges == 0 && last_reset_length >= 2 && release_edges == 4;
   endfunction
 
   // FFT SOURCE
@@ -386,8 +399,11 @@ module nutria_demod_tb;
           fail($sformatf("fft_ready %b llr_valid %b unknown after reset", fft_ready, llr_valid));
         end
         if (ports_must_be_low() && (fft_ready !== 1'b0 || llr_valid !== 1'b0)) begin
-          fail($sformatf("fft_ready %b llr_valid %b high in core reset (edge %0d of reset, %0d after it)",
+          fail($sformatf("fft_ready %b llr_valid %b high in or just after a core reset (edge %0d of reset, %0d after it)",
             fft_ready, llr_valid, reset_edges, release_edges));
+        end
+        if (ready_must_rise() && fft_ready !== 1'b1) begin
+          fail($sformatf("fft_ready %b on the fourth edge after the core reset", fft_ready));
         end
         if (llr_valid === 1'b0 && llr_data !== '0) begin
           fail($sformatf("llr_data %h while llr_valid is low", llr_data));
@@ -433,9 +449,10 @@ module nutria_demod_tb;
     end
   end
 
-  // Registered ports may only move on a rising clk edge.
+  // Registered ports may only move on a rising clk edge. In test mode the
+  // reset reaches them without the synchronizer.
   always @(fft_ready or llr_valid) begin
-    if (armed && $realtime != last_clk_edge) begin
+    if (armed && !test_mode && $realtime != last_clk_edge) begin
       fail($sformatf("fft_ready %b llr_valid %b changed between clk edges", fft_ready, llr_valid));
     end
   end
@@ -685,6 +702,26 @@ module nutria_demod_tb;
     rst_n = 1'b1;
   endtask
 
+  // rst_n pulses while clk stands still. In test mode the reset bypasses its
+  // synchronizer and acts at once, in functional mode it needs clk edges.
+  task automatic stopped_clock_reset(input bit mode);
+    @(negedge clk);
+    clock_held = 1'b1;
+    #(period_ns);
+    test_mode = mode;
+    #1.0;
+    rst_n = 1'b0;
+    #2.0;
+    if (mode && (fft_ready !== 1'b0 || llr_valid !== 1'b0)) begin
+      fail($sformatf("fft_ready %b llr_valid %b in a test mode reset", fft_ready, llr_valid));
+    end
+    rst_n = 1'b1;
+    #2.0;
+    test_mode = 1'b0;
+    #(period_ns);
+    clock_held = 1'b0;
+  endtask
+
   task automatic expect_stall(input int cycles, input int beats);
     longint unsigned start;
     start = fft_transfers;
@@ -785,6 +822,7 @@ module nutria_demod_tb;
           rate_last[rate_checks] = b;
           rate_checks = rate_checks + 1;
         end
+        OP_STOPPED_RESET: stopped_clock_reset(a[0]);
         default: begin
           fail($sformatf("unknown command %0d at %0d", op, pc));
           finish_run();
