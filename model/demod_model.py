@@ -292,7 +292,9 @@ class Demodulator:
             self.held.append((sos, sof, words))
             return
         if self.resync:
-            if sos and sof:
+            if sof and not sos:
+                self._error()
+            elif sos and sof:
                 self.resync = False
                 self._start(True, words)
             return
@@ -304,6 +306,10 @@ class Demodulator:
             return
         if sos or sof:
             self._error()
+            # a subframe start that cuts a symbol short still starts its subframe
+            if sos and sof:
+                self.resync = False
+                self._start(True, words)
             return
         self.current["beats"].append(words)
         self.beat += 1

@@ -674,6 +674,9 @@ def case_errors(case):
     # a symbol start without fft_sof while resynchronizing is dropped without an error
     case.send(pool[2])
     check_error()
+    # fft_sof without fft_sos while resynchronizing is an error
+    case.send(pool[2], sos=False, count=60, glitch=("sof", 30))
+    check_error()
     case.commit(sets[2])
     pool = symbols(sets[2], 2)
     case.send(pool[0], sof=True)
@@ -690,6 +693,20 @@ def case_errors(case):
     pool = symbols(sets[4], 3)
     for number in range(3):
         case.send(pool[number], sof=number == 0)
+    case.drain()
+    case.read_status()
+
+    # a subframe start cuts a symbol short just after its last pilots and is taken at once
+    for number, count in enumerate((235, 236, 237, 238) * 2):
+        params = dm.ParamSet(subframe=5 + number, first=0, last=1, parity=number // 4,
+                             mods=random_mods(rng), **zone)
+        case.commit(params)
+        case.send(case.symbol(params, 0, channel), sof=True)
+        case.send(case.symbol(params, 1, channel), count=count)
+    params = dm.ParamSet(subframe=13, first=0, last=1, parity=0, mods=random_mods(rng), **zone)
+    case.commit(params)
+    for number in range(2):
+        case.send(case.symbol(params, number, channel), sof=number == 0)
     case.drain()
     case.read_status()
 

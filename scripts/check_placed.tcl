@@ -34,10 +34,47 @@ foreach line [split $messages "\n"] {
   }
 }
 
-tee -quiet -variable messages {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks}
+tee -quiet -variable messages {check_setup -verbose -no_clock -generated_clocks}
 set lines [lmap line [split $messages "\n"] {expr {[string trim $line] eq "" ? [continue] : $line}}]
 if {[llength $lines] > 0} {
-  fault "$sdc leaves endpoints unconstrained or registers unclocked:\n[join [lrange $lines 0 11] "\n"]"
+  fault "$sdc leaves registers unclocked:\n[join [lrange $lines 0 11] "\n"]"
+}
+
+# The timer also lists an endpoint that only a set_max_delay times, so a listed endpoint with a timed path
+# passes. A heading line without any endpoint under it still fails.
+proc timed {name} {
+  set objects [get_pins -quiet $name]
+  if {[llength $objects] == 0} {
+    set objects [get_ports -quiet $name]
+  }
+  if {[llength $objects] == 0} {
+    return 0
+  }
+  return [expr {[llength [find_timing_paths -to $objects -path_delay max]] > 0}]
+}
+
+tee -quiet -variable messages {check_setup -verbose -unconstrained_endpoints}
+set headings 0
+set listed 0
+set untimed {}
+foreach line [split $messages "\n"] {
+  set name [string trim $line]
+  if {$name eq ""} {
+    continue
+  }
+  if {![string is space [string index $line 0]]} {
+    incr headings
+    continue
+  }
+  incr listed
+  if {![timed $name]} {
+    lappend untimed $name
+  }
+}
+if {[llength $untimed] > 0} {
+  fault "$sdc leaves endpoints unconstrained:\n  [join [lrange $untimed 0 11] "\n  "]"
+} elseif {$headings > 0 && $listed == 0} {
+  fault "$sdc leaves endpoints unconstrained:\n$messages"
 }
 
 # MACROS
