@@ -46,6 +46,7 @@ OP_WAIT_BEAT = 17
 OP_CHECK_FFT_READY = 18
 OP_WAIT_HCLK = 19
 OP_CHECK_RATE = 20
+OP_STOPPED_RESET = 21
 
 READY_HIGH = 0
 READY_RANDOM = 1
@@ -383,6 +384,13 @@ class Case:
         self.model.core_reset()
         self.commands.append(("epoch", self.model.epoch))
 
+    def stopped_clock_reset(self, test_mode):
+        """Pulses rst_n while clk stands still, which only test mode lets through."""
+        self.op(OP_STOPPED_RESET, int(test_mode))
+        if test_mode:
+            self.model.core_reset()
+            self.commands.append(("epoch", self.model.epoch))
+
     def ahb_reset(self, cycles=3):
         self.op(OP_AHB_RESET, cycles)
         self.model.status = 0
@@ -594,6 +602,28 @@ def case_reset_core(case):
     case.read_status()
     for number in range(2):
         case.send(case.symbol(held, number, channel), sof=number == 0)
+    case.drain()
+    case.read_status()
+
+    # rst_n pulse with clk stopped in the middle of a symbol: functional mode never sees it
+    stopped = dm.ParamSet(subframe=1, first=0, last=2, parity=1, mods=random_mods(rng), **zone)
+    case.commit(stopped)
+    for number in range(3):
+        segment = case.send(case.symbol(stopped, number, channel), sof=number == 0)
+        if number == 1:
+            case.op(OP_WAIT_BEAT, segment, 100)
+            case.stopped_clock_reset(False)
+            case.read_status()
+    case.drain()
+    case.read_status()
+
+    # the same pulse in test mode resets the core at once
+    case.stopped_clock_reset(True)
+    case.read_status()
+    after = dm.ParamSet(subframe=0, first=0, last=1, parity=0, mods=random_mods(rng), **zone)
+    case.commit(after)
+    for number in range(2):
+        case.send(case.symbol(after, number, channel), sof=number == 0)
     case.drain()
     case.read_status()
 
