@@ -840,6 +840,30 @@ def case_sets(case):
     case.clear_status(dm.STATUS_COMMIT_LOST)
     case.read_status()
 
+    # the held set lies ahead of the next symbol: beat 0 waits behind it until a core reset
+    case.send(case.symbol(make(5, 0, 0), 0, channel), sof=True)
+    case.wait_clk(100)
+    case.op(OP_EXPECT_STALL, 80, 2)
+    case.read_status(set_wait=True, subframe=False)
+    case.core_reset()
+    case.sync()
+    case.read_status()
+
+    # sets taken around the start that removes the set before them, at three phases of hclk
+    params = make(0, 0, 0)
+    case.commit(params)
+    case.send(case.symbol(params, 0, channel), sof=True)
+    case.drain()
+    for trial in range(15):
+        params = make(trial + 1, 0, 0)
+        case.wait_clk(trial // 5)
+        case.commit(params)
+        case.op(OP_AHB_SYNC)
+        case.wait_clk(trial % 5)
+        case.send(case.symbol(params, 0, channel), sof=True)
+        case.read_status()
+        case.drain()
+
 
 def case_registers(case):
     mask = {dm.REG_SET_ZONE: 0x031F011F, dm.REG_SET_RANGE: 0x01FFFFFF,
