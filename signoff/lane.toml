@@ -3,6 +3,8 @@ design = "designs/lane.json"
 
 [files]
 synth = "build/lane/synth.v"
+def = "build/lane/9_final.def"
+gds = "build/lane/eq_lane.gds"
 
 # MODES
 [[mode]]
