@@ -4,8 +4,10 @@ Verification
 The top-level testbench ``nutria_demod_tb`` drives the demodulator only at
 its ports and checks every LLR beat bit-exactly against an end-to-end model.
 It was written from "Nutria-DEMOD interface" and this plan, without reading
-the RTL. Unit benches under ``tests/`` cover the units on their own and are
-not described here.
+the RTL. A few later steps aim at narrow windows inside the design. Their
+timing was found with traces of the RTL, while what they check still comes
+from the specification (see "Mutants"). Unit benches under ``tests/`` cover
+the units on their own and are not described here.
 
 Testbench
 ~~~~~~~~~
@@ -41,6 +43,9 @@ processes beside the command interpreter:
   queued transfer in its first cycle. ``hburst`` and ``hprot`` are random.
 - The checker compares every LLR transfer with the head of the queue of
   expected symbols and watches both links and the reset rules.
+
+One command stops ``clk``, pulses ``rst_n`` with ``test_mode`` low or high,
+and starts ``clk`` again.
 
 Commands that wait (for segments taken, symbols out, a source beat, clock
 cycles, a register value) do so with a limit, and a global watchdog ends
@@ -118,19 +123,23 @@ Test plan
        ``fft_valid`` high; beats dropped until the next ``fft_sof``; a
        subframe start that waits until software commits a set; core reset
        with a full queue and a held set, which is taken after it; AHB read
-       right after the reset
-     - R4, R5, Resynchronization
+       right after the reset; an ``rst_n`` pulse with ``clk`` stopped in
+       the middle of a symbol, which changes nothing, and the same pulse
+       in test mode, which clears the queue and the subframe number
+     - R4, R5, Resynchronization, Resets
    * - ``reset_ahb``
      - AHB reset in mid-traffic with a write and read in its first cycle;
        AHB reset while a set is pending
      - R4, R5
    * - ``errors``
      - Each protocol error (``fft_sos`` on beat 100 and on beat 77,
-       ``fft_sos`` low after beat 255, ``fft_sof`` without ``fft_sos``),
-       ``FFT_ERROR`` and its clear, a symbol start without ``fft_sof``
-       dropped during resynchronization with no error, recovery at the next
-       ``fft_sof``
-     - Protocol errors
+       ``fft_sos`` low after beat 255, ``fft_sof`` without ``fft_sos``
+       inside a symbol and during resynchronization), ``FFT_ERROR`` and its
+       clear, a symbol start without ``fft_sof`` dropped during
+       resynchronization with no error, recovery at the next ``fft_sof``;
+       eight symbols cut short after 235 to 238 beats by a subframe start,
+       which is taken at once
+     - Protocol errors, Control
    * - ``extremes``
      - All-zero input (zero channel and noise), a noise-free flat channel,
        samples clipped at full scale, every word 0x8000_8000 or
@@ -140,8 +149,13 @@ Test plan
      - Late set (beat 0 waits with exactly one beat behind it,
        ``SET_WAIT``), next subframe queued early and taken at full rate,
        sets behind a symbol (an old subframe, a subframe 197 ahead, a range
-       that ended), two sets covering one symbol, ``COMMIT_LOST``
-     - Parameter sets, Requests that meet
+       that ended), two sets covering one symbol, ``COMMIT_LOST``; a held
+       set for a later subframe that reaches the head of the queue and
+       holds beat 0 until a core reset; 15 sets, each committed shortly
+       before the start that removes the set ahead of it, at five delays
+       and three phases of ``hclk``, so that some takes fall in the cycle
+       of the removal; each must be queued and bound
+     - Parameter sets, Requests that meet, Control
    * - ``registers``
      - Reset values, read-write fields, unlisted addresses, writes to
        read-only registers, W1C, ERROR for sizes 0, 1 and 3 with nothing
@@ -162,8 +176,11 @@ Every run checks, on every ``clk`` edge after the first reset:
 - ``fft_ready`` and ``llr_valid`` never unknown, and changing only on a
   rising ``clk`` edge;
 - a stalled LLR beat held unchanged until it is taken;
-- ``fft_ready`` and ``llr_valid`` low from the third edge after ``rst_n``
-  falls until the third edge after it rises.
+- ``fft_ready`` and ``llr_valid`` low from the second edge after ``rst_n``
+  falls through the third edge after it rises, and ``fft_ready`` high
+  from the fourth;
+- in test mode, ``fft_ready`` and ``llr_valid`` low as soon as ``rst_n``
+  falls.
 
 At a core reset the queue of expected symbols is emptied at the third edge,
 because symbols in flight are lost. Beats taken before that edge are still
@@ -185,12 +202,18 @@ Where the specification leaves room, the bench takes these readings:
   set is taken a few cycles later, so beat 0 waits briefly and ``SET_WAIT``
   may rise. ``SET_WAIT`` is compared only in the ``sets`` run, where the
   wait is made on purpose.
-- The beat that causes a protocol error is dropped and cannot start a
-  subframe. During resynchronization only a beat with both ``fft_sos`` and
-  ``fft_sof`` starts one.
-- ``fft_ready`` and ``llr_valid`` may fall on the second or third edge
-  after ``rst_n`` falls, and may rise on the third edge after it rises at
-  the earliest.
+- The beat that causes a protocol error is dropped, except a beat with both
+  ``fft_sos`` and ``fft_sof``, which starts the next subframe, as
+  "Control", subsection "Protocol and resynchronization", gives it. During
+  resynchronization only a beat with both flags starts one.
+- ``rst_n`` always changes well between two edges of ``clk``. The edges at
+  which the ports fall and rise are those of the table in "Control",
+  subsection "Resets", counted from the first edge that samples the new
+  level of ``rst_n``.
+- A pulse of ``rst_n`` while ``clk`` stands still does not reach the core
+  in functional mode, which needs ``clk`` to enter reset, and resets it at
+  once in test mode, where the reset bypasses its synchronizer. Test mode
+  is raised only around such a pulse.
 - After ``hresetn``, ``PENDING`` reads 0 at once. A set pending at the reset
   is taken once or not at all. The bench accepts either count in
   ``QUEUED`` and commits the same set again, so the LLRs do not depend on
@@ -202,7 +225,8 @@ Where the specification leaves room, the bench takes these readings:
 Not checked
 ~~~~~~~~~~~
 
-- Scan and test mode: ``scan_en`` and ``test_mode`` are held at 0.
+- Scan: ``scan_en`` is held at 0. ``test_mode`` is held at 0 except around
+  a reset with ``clk`` stopped.
 - The 15-cycle latency from address issue, which an assertion in the RTL
   holds.
 - A commit in the same ``hclk`` cycle as the core's take, which the ports
@@ -210,3 +234,48 @@ Not checked
 - Word transfers at addresses that are not word-aligned.
 - Subframe and symbol numbers past 255.
 - Timing between the two clocks beyond the fixed phase of ``hclk``.
+
+Mutants
+~~~~~~~
+
+The mutant check of the sign-off draws single faults in the RTL and runs
+every run on each. These faults of the last draw survived the runs and
+change nothing that a port-level test can see, under any input we could
+construct.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Why no port-level test reaches it
+   * - ``d_we`` of ``write_path`` loses its reset
+     - The data bank write of the beat in flight still happens at the
+       first edge after ``core_rst_n`` falls, in the half of the dropped
+       symbol. Every later symbol in that half writes all its data words
+       and the pilot words of its pattern before they are read. Pilot
+       words of the other pattern are read only as previous pilots of a
+       symbol of that pattern, which wrote them first.
+   * - ``total_final`` of ``pilot_noise`` ignores ``flush``
+     - An abort in the cycle of the last cluster's ``square_last`` gives a
+       stray ``pilot_done`` for the dropped symbol. Its ``sigma2`` goes to
+       the half of that symbol, and ``estimated`` only sets for a symbol
+       bound there since, which gives its own ``pilot_done`` and
+       ``sigma2`` before beat 255. The ``errors`` run reaches this cycle
+       for both patterns and still passes with the fault.
+   * - ``open`` of ``pilot_unit`` set in every cycle without ``beat_sos``
+       instead of with it
+     - ``beat_abort`` and the pilots of the last beat written before an
+       error reach the pilot unit in the same cycle, so no pilot arrives
+       while ``open`` is low. Otherwise the fault keeps ``open`` low one
+       cycle longer at a symbol start, while beat 0, which carries guard
+       subcarriers alone, is at the pilot unit.
+   * - ``total_final`` of ``pilot_noise`` loses its reset
+     - It follows ``square_last``, which is reset, at the first edge in
+       reset, and ``done`` stays in reset meanwhile. The only trace is a
+       new ``sigma2`` register value, which every symbol overwrites before
+       its own ``pilot_done``.
+
+The other survivors of that draw now fail a run: ``fft_ready`` rising one
+edge early after a reset (checks above), ``covers_first`` stuck at 1 and a
+take in the cycle of a removal in ``param_queue`` (``sets``), and the test
+mode select of the core reset inverted (``reset_core``).
