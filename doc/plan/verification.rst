@@ -279,3 +279,8 @@ The other survivors of that draw now fail a run: ``fft_ready`` rising one
 edge early after a reset (checks above), ``covers_first`` stuck at 1 and a
 take in the cycle of a removal in ``param_queue`` (``sets``), and the test
 mode select of the core reset inverted (``reset_core``).
+
+The steps of ``sets`` and ``errors`` that aim at one cycle reach it at the
+bench's clock periods, with delays found from traces of the RTL. A change
+of the handshake or of the pipeline depth can move that cycle away from
+them, and the steps then pass without reaching it.
