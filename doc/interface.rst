@@ -252,7 +252,7 @@ size gets a two-cycle ERROR response and writes nothing. ``hburst`` and
    * - 0x004
      - ``STATUS``
      - RO
-     - 0
+     - 0x00FF_0000
      - [0] ``PENDING``, [1] ``COMMIT_LOST``, [2] ``FFT_ERROR``, [3] ``SET_WAIT``, [9:8] ``QUEUED``, [23:16] ``SUBFRAME``
    * - 0x008
      - ``STATUS_CLEAR``

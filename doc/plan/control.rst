@@ -199,8 +199,8 @@ create an event.
 ``snap_req`` when ``snap_ack`` matches it, and the register side copies the
 snapshot and sets ``snap_ack`` to the request when they differ. The snapshot
 registers change only in the first case, so the copy never sees them move.
-After ``hresetn`` the copy reads zero for the 7 settling cycles and until
-the next snapshot arrives. A reset on either side leaves at most one needless
+After ``hresetn`` the copy reads ``QUEUED`` = 0 and ``SUBFRAME`` = 255 for the
+7 settling cycles and until the next snapshot arrives. A reset on either side leaves at most one needless
 round.
 
 Resets
