@@ -62,7 +62,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=modulation",
+      "+test=change",
+      "+test=first",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_ahb",
+      "+test=errors",
+      "+test=extremes",
+      "+test=sets",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",
