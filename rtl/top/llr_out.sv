@@ -110,13 +110,22 @@ module llr_out (
   end
 
   // CHECKS
-  // The checks stay off while core_rst_n is not exactly 1, which also
-  // covers the first cycles of a four-state simulation before the reset is
-  // known.
-  lanes_together: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+  // The checks start at the first core reset and stay off while core_rst_n
+  // is not exactly 1. A simulation from a random state would otherwise judge
+  // the lanes and the skid buffer before anything has reset them. The flag
+  // feeds the checks alone, so synthesis removes it.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_rst_n == 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  lanes_together: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !checks_armed)
     lane_valid == {4{lane_valid[0]}});
 
-  no_overflow: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+  no_overflow: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !checks_armed)
     !(push && !pop && count == 5'(DEPTH)));
 
   // Latency. A beat requested with llr_ready high from the cycle before its
@@ -125,7 +134,7 @@ module llr_out (
   // and the port register free when it arrives here, 13 cycles after its
   // request.
   // The older samples nest two $past calls to stay within ten ticks each.
-  port_in_cycle_14: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+  port_in_cycle_14: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !checks_armed)
     !(in_valid && llr_ready &&
       $past(llr_ready, 1) && $past(llr_ready, 2) && $past(llr_ready, 3) &&
       $past(llr_ready, 4) && $past(llr_ready, 5) && $past(llr_ready, 6) &&

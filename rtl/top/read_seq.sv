@@ -188,9 +188,18 @@ module read_seq
   assign out_last = last_delay[FLAG_DELAY-1];
 
   // CHECKS
-  // The checks stay off while rst_n is not exactly 1, which also covers the
-  // first cycles of a four-state simulation before the reset is known.
-  credit_matches_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The check starts at the first reset and stays off while rst_n is not
+  // exactly 1, so a simulation from a random state is not judged before the
+  // reset. The flag feeds the check alone, so synthesis removes it.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n == 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  credit_matches_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !credit || outstanding != 5'd0);
 
 endmodule
