@@ -89,7 +89,8 @@
   "spec": "doc/plan.rst",
   "model": "model/demod_model.py",
   "macros": [
-    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "eq_lane"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
