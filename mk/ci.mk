@@ -57,10 +57,10 @@ $(SIGNOFF_RUN) $(1) --out $(CI)/signoff/$(2) > $(CI)/signoff/$(2).txt 2>&1; stat
 endef
 
 ci-signoff-demod:
-	$(call signoff_part,signoff/demod.toml --only lock$(comma)design$(comma)bench$(comma)mutants,demod)
+	$(call signoff_part,signoff/demod.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,demod)
 
 ci-signoff-lane:
-	$(call signoff_part,signoff/lane.toml --only lock$(comma)design$(comma)bench,lane)
+	$(call signoff_part,signoff/lane.toml --only lock$(comma)design$(comma)bench$(comma)coverage,lane)
 
 ci-early-lane: $(LANE)/5_place.odb
 	$(call signoff_part,signoff/lane.toml --early $(LANE)/5_place.def,lane_early)
