@@ -83,7 +83,7 @@ FLAT_CLOCK_TREE := 1
 else ifeq ($(FLAT_PARASITICS),flow)
 FLAT_LANE_NETLIST ?= $(LANE)/$(FINAL_STAGE).v
 FLAT_TOP_NETLIST ?= $(DEMOD)/$(FINAL_STAGE).v
-flat_spef = $(BUILD)/$(1)/$(FINAL_STAGE).spef
+flat_spef = $(if $(filter lane,$(1)),$(LANE),$(DEMOD))/$(FINAL_STAGE).spef
 FLAT_CLOCK_TREE := 1
 else ifeq ($(FLAT_PARASITICS),placed)
 FLAT_LANE_NETLIST ?= $(FLAT)/placed/lane.v
