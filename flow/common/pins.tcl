@@ -21,7 +21,9 @@ proc bus_ports {bus} {
 
 # Spreads the ports evenly over one edge between two coordinates along it,
 # in the given order (west to east, or south to north), on track centres.
-proc place_edge_pins {ports edge from to layer} {
+# A pin that falls in one of the keepouts, each {low high} along the edge,
+# moves to the nearest track outside it.
+proc place_edge_pins {ports edge from to layer {keepouts {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
@@ -40,8 +42,23 @@ proc place_edge_pins {ports edge from to layer} {
     error "[llength $ports] pins do not fit on the $edge edge between $from and $to"
   }
   set position [expr {$from + $step / 2.0}]
+  set last ""
   foreach port $ports {
     set along [expr {$first_track + round(($position - $first_track) / $pitch) * $pitch}]
+    foreach keepout $keepouts {
+      lassign $keepout low high
+      if {$along > $low && $along < $high} {
+        if {$along - $low < $high - $along} {
+          set along [expr {$first_track + floor(($low - $first_track) / $pitch) * $pitch}]
+        } else {
+          set along [expr {$first_track + ceil(($high - $first_track) / $pitch) * $pitch}]
+        }
+      }
+    }
+    if {$last ne "" && $along - $last < 2 * $pitch - 1e-6} {
+      error "pin $port on the $edge edge at $along comes too close to the one before it"
+    }
+    set last $along
     switch $edge {
       south {set location [list $along [expr {double([$die yMin]) / $dbu}]]}
       north {set location [list $along [expr {double([$die yMax]) / $dbu}]]}

@@ -29,9 +29,9 @@ set block_step_y [expr {9 * $reserved_period}]
 set padding_min_pins 6                     ;# cells with this many signal pins get a site each side
 set macro_halo 10.0
 set lane_utilization 0.58
-set sram_gap 55.0                          ;# between SRAMs of a row, for crossings
-set top_utilization 0.53
-set lane_channel 40.0
+set sram_gap 95.0                          ;# between SRAMs of a row, for crossings
+set top_utilization 0.45
+set lane_channel 80.0
 set south_strip 100.0
 set lane_gap 20.0                          ;# between the lane row and rows D0 and D1, halos only
 set top_end_margin 40.0                    ;# west and east of the outer lanes
@@ -39,6 +39,7 @@ set top_core_space_x [expr {21 * $site_width}]
 set top_core_space_y $block_step_y
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
+set strap_pin_clearance 0.8                ;# from a lane pin to a Metal4 strap
 
 # POWER GRID
 set rail_width 0.44
@@ -60,6 +61,11 @@ set signal_layers Metal2-Metal5
 set top_signal_layers Metal2-TopMetal1
 set setup_margin 0.0
 
+# CLOCK TREE AND GLOBAL ROUTE REPAIR
+# The top keeps setup margin from the clock tree on, because its arithmetic
+# in the pilot unit lost about 0.6 ns between global and detailed routing.
+set routed_setup_margin [dict get {eq_lane 0.0 nutria_demod 0.4} $::env(TOP)]
+
 # CLOCK TREE
 # The tree's own skew is bounded well inside the plan's 0.7 ns, because the
 # builder otherwise spends skew on timing and routing adds to it.
@@ -74,11 +80,18 @@ set sram_clock_delay_buffer sg13g2_buf_4
 set sram_clock_delay_step 0.1
 set hold_margin 0.1
 set scan_enable_fanout 8
+set scan_enable_buffer sg13g2_buf_4
 
 # ROUTING
-# Metal2 and Metal3 lose the most capacity to pin access, and the upper
-# layers carry the long buses.
-set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Metal2 and Metal3 lose the most capacity to pin access. TopMetal1 is the
+# only layer that crosses an SRAM row north to south, so it keeps all its
+# capacity.
+set routing_adjustments {Metal2 0.45 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.0}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
+set route_calls 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# VIEWS
+# A block's abstract keeps its shapes this near the edge.
+set abstract_edge_detail 3.0

@@ -31,8 +31,15 @@ set north {}
 foreach bus {in_y1 in_h1} {
   lappend north {*}[bus_ports $bus]
 }
-place_edge_pins $south south 0 $width $pin_layer_vertical
-place_edge_pins $north north 0 $width $pin_layer_vertical
+# Pins keep clear of the Metal4 straps, whose vias on the edge rails reach
+# past the outline and would hem in a wire from the top.
+set strap_keepouts {}
+for {set centre [expr {$metal4_strap_pitch / 4.0}]} {$centre < $width} {set centre [expr {$centre + $metal4_strap_pitch / 2.0}]} {
+  set reach [expr {$metal4_strap_width / 2.0 + $strap_pin_clearance}]
+  lappend strap_keepouts [list [expr {$centre - $reach}] [expr {$centre + $reach}]]
+}
+place_edge_pins $south south 0 $width $pin_layer_vertical $strap_keepouts
+place_edge_pins $north north 0 $width $pin_layer_vertical $strap_keepouts
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
