@@ -48,7 +48,8 @@ LANE_RTL = rtl/common/nutria_pkg.sv $(sort $(wildcard rtl/lane/*.sv))
 COMMON_TCL := $(addprefix $(FLOW)/common/,settings.tcl load.tcl save.tcl area.tcl scan_replace.tcl tracks.tcl pins.tcl)
 PDN_TCL := $(FLOW)/common/check_reserved.tcl $(FLOW)/common/reserved_tracks.tcl
 REPORT_TCL := $(FLOW)/common/padding.tcl $(FLOW)/common/report.tcl
-CTS_TCL := $(addprefix $(FLOW)/common/,cts.tcl clock_report.tcl sram_clock_detach.tcl sram_clock_attach.tcl scan_enable.tcl) $(PNR_SETTINGS)
+CTS_TCL := $(addprefix $(FLOW)/common/,cts.tcl clock_report.tcl sram_clock_detach.tcl sram_clock_attach.tcl \
+  scan_enable.tcl scan_enable_tree.tcl scan_enable_split.tcl) $(PNR_SETTINGS)
 GRT_TCL := $(FLOW)/common/grt.tcl
 ROUTE_TCL := $(FLOW)/common/route.tcl $(FLOW)/common/parasitics.tcl
 FINAL_TCL := $(FLOW)/common/final.tcl $(FLOW)/common/gds_merge.py
@@ -115,7 +116,7 @@ $(LANE)/eq_lane.gds: $(LANE)/9_final.odb
 # Views come from the final stage, one session a corner, from an SDC
 # without driving cells, whose slow-corner delay would enter every arc.
 LANE_VIEW_STAGE ?= 9_final
-$(eval $(call stamp,$(LANE)/views,$(LANE)/$(LANE_VIEW_STAGE).sum,$(FLOW)/common/views.tcl,$(LANE_VIEW_STAGE)))
+$(eval $(call stamp,$(LANE)/views,$(LANE)/$(LANE_VIEW_STAGE).sum,$(FLOW)/common/views.tcl $(FLOW)/common/abstract_pins.tcl,$(LANE_VIEW_STAGE)))
 $(LANE)/eq_lane.lef: $(LANE)/views.sum | $(LANE)/$(LANE_VIEW_STAGE).odb
 	sed '/set_driving_cell/d' $(LANE_SDC) > $(LANE)/views.sdc
 	for corner in slow typ fast; do \

@@ -69,4 +69,30 @@ proc report_clock_arrivals {} {
       }
     }
   }
+  report_sram_hold
+}
+
+# Worst hold slack over the SRAM inputs, which the clock schedule must keep
+# above the hold margin without hold buffers.
+proc report_sram_hold {} {
+  set worst ""
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach pin [get_pins -quiet -filter "direction == input" [$inst getName]/*] {
+      set slack [get_property $pin slack_min]
+      if {[string match *CLK [get_name $pin]] || $slack eq ""} {
+        continue
+      }
+      incr count
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$count > 0} {
+    puts [format "SRAM inputs: worst hold slack %.3f ns over %d pins" $worst $count]
+  }
 }

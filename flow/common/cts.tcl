@@ -35,8 +35,9 @@ detailed_placement
 # SETUP AND HOLD REPAIR
 # Hold is met at the fast corner with margin, which the SRAM inputs need.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+source flow/common/scan_enable_split.tcl
 detailed_placement
 check_placement -verbose
 

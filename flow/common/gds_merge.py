@@ -8,7 +8,8 @@ import klayout.db as db
 # instance's cell is then taken from the GDS files, and a cell that none of
 # them holds is an error, since it would stream out empty.
 def_file, top, out_file = sys.argv[1:4]
-lef_files = os.environ["LEFS"].split()
+# KLayout looks for relative LEF paths beside the DEF.
+lef_files = [os.path.abspath(path) for path in os.environ["LEFS"].split()]
 gds_files = os.environ["GDS_FILES"].split()
 
 options = db.LoadLayoutOptions()
@@ -33,7 +34,11 @@ merged = db.Layout()
 merged.dbu = layout.dbu
 merged.create_cell(top).copy_tree(layout.cell(top))
 
-empty = [cell.name for cell in merged.each_cell() if cell.is_empty()]
+# Cells placed by the DEF must have layout; empty cells deeper down, such as
+# spacers inside the SRAM, are the kit's own.
+top_cell = merged.cell(top)
+placed = [merged.cell(index) for index in top_cell.each_child_cell()]
+empty = [cell.name for cell in placed if cell.is_empty()]
 for name in empty:
     print(f"gds merge: cell {name} has no layout")
 orphans = [cell.name for cell in merged.each_cell() if cell.name != top and cell.parent_cells() == 0]
@@ -42,5 +47,8 @@ for name in orphans:
 if empty or orphans:
     sys.exit(1)
 
-merged.write(out_file)
+# No time stamps, so that the same layout always gives the same file.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(out_file, save_options)
 print(f"gds merge: {out_file}, {merged.cells()} cells")

@@ -19,7 +19,7 @@ global_route -congestion_report_file $build/7_grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
@@ -30,6 +30,15 @@ repair_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
+
+# REPAIR AFTER REROUTING
+# Nets that the reroute leads round crowded areas can break slew limits again.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $routed_setup_margin
+detailed_placement
+global_route -end_incremental
 
 estimate_parasitics -global_routing
 set parasitics_ready 1

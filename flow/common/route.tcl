@@ -3,13 +3,29 @@ source flow/common/load.tcl
 source flow/common/clock_report.tcl
 set stage $::env(STAGE)
 
+proc router_violations {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type} [read $file]]
+  close $file
+  return $count
+}
+
 # DETAILED ROUTE
+# A call that leaves violations is followed by another, which goes on from
+# its wires; on the top the second call cleared what crowding over the
+# SRAMs left.
 set drc_report $build/$stage.drc.rpt
 set route_limits {}
 if {[info exists ::env(ROUTE_TIME_LIMIT)]} {
   set route_limits [list -droute_time_limit $::env(ROUTE_TIME_LIMIT)]
 }
 detailed_route -output_drc $drc_report -verbose 1 {*}$route_limits
+set violations [router_violations $drc_report]
+for {set call 2} {$violations > 0 && $call <= $route_calls && $route_limits eq ""} {incr call} {
+  puts "router violations: $violations, route call $call"
+  detailed_route -output_drc $drc_report -verbose 1
+  set violations [router_violations $drc_report]
+}
 
 # FILL
 filler_placement $fill_cells
@@ -18,12 +34,10 @@ check_placement -verbose
 
 # ROUTER VIOLATIONS
 # A route that leaves any violation is kept for study under another name.
-set file [open $drc_report]
-set violations [regexp -all -line {^violation type} [read $file]]
-close $file
 puts "router violations: $violations"
 if {$violations > 0} {
   write_db $build/$stage.failed.odb
+  write_def $build/$stage.failed.def
   error "detailed route left $violations violations, see $drc_report"
 }
 check_antennas -report_file $build/$stage.antenna.rpt

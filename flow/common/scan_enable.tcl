@@ -1,38 +1,24 @@
-# SCAN ENABLE TREE
-# Walks scan_en from its port through buffers and inverters, and fails if a
-# net of the tree drives more than the fanout limit or if some scan flop's
-# SCE is not reached that way.
+# SCAN ENABLE CHECK
+# Fails if a net of scan_en's tree drives more than the fanout limit or if
+# some scan flop's SCE is not reached through buffers and inverters.
+source flow/common/scan_enable_tree.tcl
 set block [ord::get_db_block]
 set fanout_limit [expr {[info exists ::env(SCAN_ENABLE_FANOUT)] ? $::env(SCAN_ENABLE_FANOUT) : $scan_enable_fanout}]
-set tree_nets [list [list [$block findNet scan_en] 0]]
 set reached 0
 set depth 0
 set widest 0
 set overloaded 0
-while {[llength $tree_nets] > 0} {
-  set tree_nets [lassign $tree_nets entry]
-  lassign $entry net level
+foreach entry [scan_enable_tree] {
+  lassign $entry net level loads
   set depth [expr {max($depth, $level)}]
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    incr loads
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
+  set widest [expr {max($widest, [llength $loads])}]
+  if {[llength $loads] > $fanout_limit} {
+    incr overloaded
+  }
+  foreach iterm $loads {
     if {[[$iterm getMTerm] getName] eq "SCE"} {
       incr reached
-    } elseif {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
-      set output [[$inst findITerm [expr {[string match sg13g2_buf_* [$master getName]] ? "X" : "Y"}]] getNet]
-      if {$output ne "NULL"} {
-        lappend tree_nets [list $output [expr {$level + 1}]]
-      }
     }
-  }
-  set widest [expr {max($widest, $loads)}]
-  if {$loads > $fanout_limit} {
-    incr overloaded
   }
 }
 

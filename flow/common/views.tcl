@@ -28,8 +28,11 @@ if {[info exists clock_tree_built]} {
 }
 
 # VIEWS
+# The abstract keeps the shapes near the edge, so that the top's router can
+# reach the pins, and closes the rest of each layer in use.
 set top $::env(TOP)
 write_timing_model -library_name ${top}_$corner -cell_name $top $build/${top}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build/$top.lef
+  write_abstract_lef -edge_detail $abstract_edge_detail $build/$top.lef
+  source flow/common/abstract_pins.tcl
 }

@@ -1,0 +1,144 @@
+# PIN METAL IN THE ABSTRACT
+# Wire of a pin's own net that lands on the pin comes out as an
+# obstruction, which the top's router then keeps away from that same pin.
+# Where an obstruction overlaps a pin, the part within the pin moves into
+# the pin's port, a gap of the layer's spacing beside the pin is left open,
+# and the rest stays an obstruction. Metal of another net can't lie in that
+# gap, since it would break the spacing to the pin.
+proc box {x1 y1 x2 y2} {
+  return [list [format %.3f $x1] [format %.3f $y1] [format %.3f $x2] [format %.3f $y2]]
+}
+
+proc split_at_pin {piece pin_box gap} {
+  lassign $piece x1 y1 x2 y2
+  lassign $pin_box px1 py1 px2 py2
+  if {!($x1 < $px2 && $px1 < $x2 && $y1 < $py2 && $py1 < $y2)} {
+    return {}
+  }
+  set middle [box [expr {max($x1, $px1)}] [expr {max($y1, $py1)}] [expr {min($x2, $px2)}] [expr {min($y2, $py2)}]]
+  set rest {}
+  if {$px2 - $px1 < $py2 - $py1} {
+    set gx1 [expr {max($x1, $px1 - $gap)}]
+    set gx2 [expr {min($x2, $px2 + $gap)}]
+    if {$x1 < $gx1} {
+      lappend rest [box $x1 $y1 $gx1 $y2]
+    }
+    if {$x2 > $gx2} {
+      lappend rest [box $gx2 $y1 $x2 $y2]
+    }
+    if {$y1 < $py1} {
+      lappend rest [box $gx1 $y1 $gx2 $py1]
+    }
+    if {$y2 > $py2} {
+      lappend rest [box $gx1 $py2 $gx2 $y2]
+    }
+  } else {
+    set gy1 [expr {max($y1, $py1 - $gap)}]
+    set gy2 [expr {min($y2, $py2 + $gap)}]
+    if {$y1 < $gy1} {
+      lappend rest [box $x1 $y1 $x2 $gy1]
+    }
+    if {$y2 > $gy2} {
+      lappend rest [box $x1 $gy2 $x2 $y2]
+    }
+    if {$x1 < $px1} {
+      lappend rest [box $x1 $gy1 $px1 $gy2]
+    }
+    if {$x2 > $px2} {
+      lappend rest [box $px2 $gy1 $x2 $gy2]
+    }
+  }
+  return [list $middle $rest]
+}
+
+set layer_spacing {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    dict set layer_spacing [$layer getName] [expr {double([$layer getSpacing]) / [[ord::get_db] getDbuPerMicron]}]
+  }
+}
+
+set lef_file $build/$top.lef
+set file [open $lef_file]
+set lines [split [read $file] "\n"]
+close $file
+
+# Pin shapes by layer, and the line that ends each pin's first port
+set pin_shapes {}
+set port_end {}
+set pin ""
+set layer ""
+set in_port 0
+set index 0
+foreach line $lines {
+  if {[regexp {^  PIN (\S+)} $line -> pin]} {
+  } elseif {[regexp {^  END (\S+)} $line -> name] && $name eq $pin} {
+    set pin ""
+  } elseif {$pin ne "" && [regexp {^\s+PORT} $line]} {
+    set in_port 1
+  } elseif {$pin ne "" && $in_port && [regexp {^\s+END\s*$} $line]} {
+    set in_port 0
+    if {![dict exists $port_end $pin]} {
+      dict set port_end $pin $index
+    }
+  } elseif {$in_port && [regexp {LAYER (\S+)} $line -> layer]} {
+  } elseif {$in_port && [regexp {RECT\s+(\S+) (\S+) (\S+) (\S+)} $line -> x1 y1 x2 y2]} {
+    dict lappend pin_shapes $layer [list $pin [list $x1 $y1 $x2 $y2]]
+  }
+  incr index
+}
+
+# Obstructions that overlap a pin of their layer
+set moved {}
+set replaced {}
+set in_obs 0
+set index 0
+foreach line $lines {
+  if {[regexp {^  OBS} $line]} {
+    set in_obs 1
+  } elseif {$in_obs && [regexp {^  END} $line]} {
+    set in_obs 0
+  } elseif {$in_obs && [regexp {LAYER (\S+)} $line -> layer]} {
+  } elseif {$in_obs && [regexp {RECT\s+(\S+) (\S+) (\S+) (\S+)} $line -> x1 y1 x2 y2] && [dict exists $pin_shapes $layer]} {
+    set pieces [list [list $x1 $y1 $x2 $y2]]
+    set split 0
+    foreach shape [dict get $pin_shapes $layer] {
+      lassign $shape pin pin_box
+      set kept {}
+      foreach piece $pieces {
+        set parts [split_at_pin $piece $pin_box [dict get $layer_spacing $layer]]
+        if {[llength $parts] == 0} {
+          lappend kept $piece
+          continue
+        }
+        lassign $parts middle rest
+        dict lappend moved [dict get $port_end $pin] "      LAYER $layer ;" "        RECT  $middle ;"
+        lappend kept {*}$rest
+        set split 1
+      }
+      set pieces $kept
+    }
+    if {$split} {
+      dict set replaced $index [lmap piece $pieces {format "     RECT  %s ;" $piece}]
+    }
+  }
+  incr index
+}
+
+set file [open $lef_file w]
+set index 0
+foreach line $lines {
+  if {[dict exists $moved $index]} {
+    puts $file [join [dict get $moved $index] "\n"]
+  }
+  if {[dict exists $replaced $index]} {
+    foreach piece [dict get $replaced $index] {
+      puts $file $piece
+    }
+  } else {
+    puts -nonewline $file $line[expr {$index < [llength $lines] - 1 ? "\n" : ""}]
+  }
+  incr index
+}
+close $file
+puts "abstract: [dict size $replaced] obstructions over pins split at their pins"
