@@ -203,6 +203,12 @@ $(eval $(call pnr_stage,$(DEMOD),9_final,8_route,$(FLOW)/common/final.tcl,$(DEMO
 $(DEMOD)/nutria_demod.gds: $(DEMOD)/9_final.odb $(LANE)/eq_lane.gds
 	$(call gds_merge,$(DEMOD),nutria_demod,$(TECH_LEF) $(SC_LEF) $(SRAM) $(LANE)/eq_lane.lef,$(CELL_GDS) $(SRAM_GDS) $(LANE)/eq_lane.gds)
 
+# The technology LEF that sign-off reads calls the TopVia1 array rule
+# viagen56, where the kit's calls it viaTop1Array. Generated vias in a DEF
+# carry their whole geometry, so sign-off reads a copy with the other name.
+$(DEMOD)/9_final.signoff.def: $(DEMOD)/9_final.odb
+	sed 's/+ VIARULE viaTop1Array /+ VIARULE viagen56 /' $(DEMOD)/9_final.def > $@
+
 demod-synth: $(DEMOD)/synth.v
 demod-floorplan: $(DEMOD)/3_pdn.odb
 demod-gpl: $(DEMOD)/4_gpl.odb
@@ -210,7 +216,7 @@ demod-place: $(DEMOD)/5_place.odb
 demod-cts: $(DEMOD)/6_cts.odb
 demod-grt: $(DEMOD)/7_grt.odb
 demod-route: $(DEMOD)/8_route.odb
-demod-final: $(DEMOD)/nutria_demod.gds
+demod-final: $(DEMOD)/nutria_demod.gds $(DEMOD)/9_final.signoff.def
 
 # PICTURES
 # Sixteen colours keep each picture small enough to commit.

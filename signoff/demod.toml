@@ -3,7 +3,7 @@ design = "designs/demod.json"
 
 [files]
 synth = "build/demod/synth.v"
-def = "build/demod/9_final.def"
+def = "build/demod/9_final.signoff.def"
 gds = "build/demod/nutria_demod.gds"
 
 [[macro]]
