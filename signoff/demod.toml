@@ -60,3 +60,33 @@ output_ns = [0.0, 9.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "the slave takes every transfer alike, so the burst kind, the protection attributes and the NONSEQ and SEQ distinction (htrans[0]) of AHB-Lite have no load"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.u_handshake.set_req", "u_ahb_regs.u_status.snap_ack", "u_param_ctl.u_queue.set_ack", "u_param_ctl.u_status.error_flag", "u_param_ctl.u_status.snap_req", "u_param_ctl.u_status.wait_flag"]
+reason = "request and acknowledge toggles of the parameter set and status snapshot handshakes, and the core's error and wait flags, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage"]
+reason = "the core reset is sampled by the reset synchronizer, so that both of its edges reach the core on clock edges"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_handshake.held_mod", "u_ahb_regs.u_handshake.held_range", "u_ahb_regs.u_handshake.held_zone"]
+to = ["u_param_ctl.u_queue.entry"]
+reason = "the set is held from its request toggle until the acknowledge, and the queue loads it only when the synchronized request differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_param_ctl.u_status.snap_subframe", "u_param_ctl.u_status.snap_queued"]
+to = ["u_ahb_regs.u_status.subframe", "u_ahb_regs.u_status.queued"]
+reason = "the snapshot is held from its request toggle until the acknowledge, and the register side copies it only when the synchronized request differs from the acknowledge"
