@@ -90,3 +90,10 @@ scheme = "qualified"
 from = ["u_param_ctl.u_status.snap_subframe", "u_param_ctl.u_status.snap_queued"]
 to = ["u_ahb_regs.u_status.subframe", "u_ahb_regs.u_status.queued"]
 reason = "the snapshot is held from its request toggle until the acknowledge, and the register side copies it only when the synchronized request differs from the acknowledge"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
