@@ -50,8 +50,8 @@ module eq_lane
 
   // VALID AND MODULATION PIPELINE
   // Entry n is the register written n edges after the input register.
-  logic       valid_stage [LANE_DEPTH];
-  logic [1:0] mod_stage [LANE_DEPTH-1];
+  logic [LANE_DEPTH-1:0] valid_stage;
+  logic [1:0]            mod_stage [LANE_DEPTH-1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
