@@ -61,3 +61,23 @@ excluded) and the utilization of the rows left for cells.
      - not routed
      - 49,226 cells, 821,584 um2, 59.6% of the rows of a 3051.84 x 1973.16 um die
      - trial_placement.rst
+   * - ``lane-route-1``
+     - lane
+     - routed, GDS, whole sign-off
+     - +0.946 (sign-off)
+     - 0
+     - +0.107
+     - 0
+     - 0 (router and KLayout)
+     - 226,520 um2
+     - first_route.rst
+   * - ``demod-route-1``
+     - demod
+     - routed, GDS, whole sign-off stopped in DRC
+     - -0.085 (sign-off)
+     - -0.085
+     - +0.036
+     - 603
+     - 0 (router), KLayout not finished
+     - 53,409 cells, 870,928 um2, 54.3% of the rows of a 3211.68 x 2029.86 um die
+     - first_route.rst
