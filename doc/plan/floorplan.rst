@@ -6,7 +6,7 @@ four rows of four, and every row blocks Metal1 to Metal4. Long buses
 therefore run east to west on Metal5, in the channels and over the macros,
 and cross an SRAM row north to south only in the gaps between macros or on
 TopMetal1. Metal5 is horizontal (pitch 0.42 um) and TopMetal1 vertical
-(pitch 2.28 um).
+(pitch 3.28 um, as the kit's technology LEF gives it).
 
 .. list-table:: Bands, south to north
    :header-rows: 1
@@ -51,19 +51,23 @@ which is the core less the macros, the lanes and their halos. The targets
 are 58% in a lane and 53% at the top.
 
 - Lane. With ``A_lane`` the synthesized cell area of one lane, scan flops
-  included, the lane core is ``A_lane / 0.58``. Its height is set by the
-  lane row, so the width follows. The planned lane of 17,000 cells is about
-  700 x 790 um.
-- Width of the top. Four lanes and three 40 um channels, plus a margin at
-  each end for the rings and the west pins: about 2.95 mm at a lane width
-  of 700 um. Each SRAM row then holds four macros with gaps of about 55 um,
-  which carry the north-south crossings.
+  included, the lane core is ``A_lane / 0.58``. The lane is as wide as one
+  SRAM column less the lane channel, ``685.49 + 95 - 40`` um rounded up to
+  a site, 740.64 um, and its height follows from the area.
+- Width of the top. Four lanes at a pitch of the lane width plus a channel
+  of at most 40 um (a whole number of sites, 39.84 um), plus a margin at
+  each end for the rings and the west pins. Each SRAM row holds four
+  macros at the same pitch, so the gaps between SRAMs come to about 95 um.
+  The first routing showed that 55 um gaps leave too few north-south
+  tracks across the SRAM rows, so the lanes were widened to keep the gaps
+  at 95 um and the lane channels at 40 um.
 - Height of the top. Four SRAM rows (4 x 219.77 um), the lane row, the
   south strip and the two channels. The channels take the rest of the top's
-  cells at 53%: with ``A_top`` the top's cell area and ``W`` the core width,
-  each channel is about ``(A_top / 0.53 - 100 W) / (2 W)`` high, some
-  80 to 100 um for 18,000 cells. The outline comes to about 2.95 x 2.0 mm,
-  close to 3:2.
+  cells. Placement and clock tree repair add about 20% to the synthesized
+  cell area (buffers on the long SRAM and crossbar nets, hold and clock
+  buffers), so the floorplan sizes the channels for 45% of the synthesized
+  area, which ends near the 53% target after routing. The outline comes to
+  about 3.2 x 2.0 mm, close to 3:2.
 
 The figures are fixed from the measured cell areas at RTL freeze. Runs that
 measured them are named in runs/runs.rst.
