@@ -50,8 +50,9 @@ PDN_TCL := $(FLOW)/common/check_reserved.tcl $(FLOW)/common/reserved_tracks.tcl
 REPORT_TCL := $(FLOW)/common/padding.tcl $(FLOW)/common/report.tcl
 CTS_TCL := $(addprefix $(FLOW)/common/,cts.tcl clock_report.tcl sram_clock_detach.tcl sram_clock_attach.tcl \
   scan_enable.tcl scan_enable_tree.tcl scan_enable_split.tcl) $(PNR_SETTINGS)
-GRT_TCL := $(FLOW)/common/grt.tcl
-ROUTE_TCL := $(FLOW)/common/route.tcl $(FLOW)/common/parasitics.tcl
+PLACE_TCL := $(addprefix $(FLOW)/common/,place.tcl port_buffers.tcl port_diodes.tcl) $(FLOW)/scan_stitch.tcl
+GRT_TCL := $(FLOW)/common/grt.tcl $(FLOW)/common/clock_layers.tcl
+ROUTE_TCL := $(FLOW)/common/route.tcl $(FLOW)/common/clock_layers.tcl $(FLOW)/common/parasitics.tcl
 FINAL_TCL := $(FLOW)/common/final.tcl $(FLOW)/common/gds_merge.py
 
 # LATER STAGES
@@ -94,7 +95,7 @@ $(LANE)/4_gpl.odb: $(LANE)/4_gpl.sum | $(LANE)/3_pdn.odb
 	env $(LANE_ENV) FROM_STAGE=3_pdn STAGE=4_gpl \
 	  $(PNR) $(FLOW)/common/gpl.tcl > $(LANE)/4_gpl.log 2>&1 || { tail -20 $(LANE)/4_gpl.log; exit 1; }
 
-$(eval $(call stamp,$(LANE)/5_place,$(LANE)/4_gpl.sum,$(FLOW)/common/place.tcl $(FLOW)/scan_stitch.tcl $(REPORT_TCL)))
+$(eval $(call stamp,$(LANE)/5_place,$(LANE)/4_gpl.sum,$(PLACE_TCL) $(REPORT_TCL)))
 $(LANE)/5_place.odb: $(LANE)/5_place.sum | $(LANE)/4_gpl.odb
 	env $(LANE_ENV) FROM_STAGE=4_gpl STAGE=5_place \
 	  $(PNR) $(FLOW)/common/place.tcl > $(LANE)/5_place.log 2>&1 || { tail -20 $(LANE)/5_place.log; exit 1; }
@@ -184,7 +185,7 @@ $(DEMOD)/4_gpl.odb: $(DEMOD)/4_gpl.sum | $(DEMOD)/3_pdn.odb
 	env $(DEMOD_ENV) FROM_STAGE=3_pdn STAGE=4_gpl \
 	  $(PNR) $(FLOW)/common/gpl.tcl > $(DEMOD)/4_gpl.log 2>&1 || { tail -20 $(DEMOD)/4_gpl.log; exit 1; }
 
-$(eval $(call stamp,$(DEMOD)/5_place,$(DEMOD)/4_gpl.sum,$(FLOW)/common/place.tcl $(FLOW)/scan_stitch.tcl $(REPORT_TCL)))
+$(eval $(call stamp,$(DEMOD)/5_place,$(DEMOD)/4_gpl.sum,$(PLACE_TCL) $(REPORT_TCL)))
 $(DEMOD)/5_place.odb: $(DEMOD)/5_place.sum | $(DEMOD)/4_gpl.odb
 	env $(DEMOD_ENV) FROM_STAGE=4_gpl STAGE=5_place \
 	  $(PNR) $(FLOW)/common/place.tcl > $(DEMOD)/5_place.log 2>&1 || { tail -20 $(DEMOD)/5_place.log; exit 1; }

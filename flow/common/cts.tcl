@@ -12,7 +12,7 @@ if {[info exists ::env(PNR_SETTINGS)]} {
 # lower layers to reach the register pins.
 set_routing_layers -clock $clock_trunk_layers
 source flow/common/sram_clock_detach.tcl
-clock_tree_synthesis -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
+clock_tree_synthesis -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size -apply_ndr none
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -35,7 +35,7 @@ detailed_placement
 # SETUP AND HOLD REPAIR
 # Hold is met at the fast corner with margin, which the SRAM inputs need.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $routed_setup_margin
+repair_timing -setup -setup_margin [dict get $routed_setup_margins $::env(TOP)]
 repair_timing -hold -hold_margin $hold_margin
 source flow/common/scan_enable_split.tcl
 detailed_placement

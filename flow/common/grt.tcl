@@ -12,6 +12,9 @@ dict for {layer adjustment} $routing_adjustments {
 }
 
 # GLOBAL ROUTE
+# Clock nets above the leaves keep to the trunk layers.
+set_routing_layers -signal [expr {$::env(TOP) eq "eq_lane" ? $signal_layers : $top_signal_layers}] -clock $clock_trunk_layers
+source flow/common/clock_layers.tcl
 global_route -congestion_report_file $build/7_grt.congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
@@ -19,7 +22,7 @@ global_route -congestion_report_file $build/7_grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $routed_setup_margin
+repair_timing -setup -setup_margin [dict get $routed_setup_margins $::env(TOP)]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
@@ -36,7 +39,7 @@ check_placement -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $routed_setup_margin
+repair_timing -setup -setup_margin [dict get $routed_setup_margins $::env(TOP)]
 detailed_placement
 global_route -end_incremental
 

@@ -7,8 +7,14 @@ set scan_domains [dict get {eq_lane {clk {0 7}} nutria_demod {clk {0 13} hclk {1
 source flow/scan_stitch.tcl
 
 # ELECTRICAL REPAIR
+# An input that buffer_ports leaves unbuffered, such as a reset under case
+# analysis, gets its buffer by hand.
 estimate_parasitics -placement
 buffer_ports
+source flow/common/port_buffers.tcl
+if {$::env(TOP) eq "eq_lane"} {
+  source flow/common/port_diodes.tcl
+}
 repair_design
 detailed_placement
 

@@ -10,6 +10,8 @@ proc router_violations {report} {
   return $count
 }
 
+source flow/common/clock_layers.tcl
+
 # DETAILED ROUTE
 # A call that leaves violations is followed by another, which goes on from
 # its wires; on the top the second call cleared what crowding over the
@@ -19,7 +21,7 @@ set route_limits {}
 if {[info exists ::env(ROUTE_TIME_LIMIT)]} {
   set route_limits [list -droute_time_limit $::env(ROUTE_TIME_LIMIT)]
 }
-detailed_route -output_drc $drc_report -verbose 1 {*}$route_limits
+detailed_route -output_drc $drc_report -verbose 1 -first_nets $trunk_nets {*}$route_limits
 set violations [router_violations $drc_report]
 for {set call 2} {$violations > 0 && $call <= $route_calls && $route_limits eq ""} {incr call} {
   puts "router violations: $violations, route call $call"

@@ -29,9 +29,17 @@ set block_step_y [expr {9 * $reserved_period}]
 set padding_min_pins 6                     ;# cells with this many signal pins get a site each side
 set macro_halo 10.0
 set lane_utilization 0.58
+set top_utilization 0.53
 set sram_gap 95.0                          ;# between SRAMs of a row, for crossings
-set top_utilization 0.45
-set lane_channel 80.0
+
+# Placement, the clock tree and repair add this share to the cell area that
+# the floorplan measures, so rows are sized for the target after them.
+set lane_growth 0.06
+set top_growth 0.21
+
+# A channel of whole sites keeps every pair of lanes equally far apart
+# once their origins snap to the site grid.
+set lane_channel [expr {floor(40.0 / $site_width) * $site_width}]
 set south_strip 100.0
 set lane_gap 20.0                          ;# between the lane row and rows D0 and D1, halos only
 set top_end_margin 40.0                    ;# west and east of the outer lanes
@@ -39,6 +47,7 @@ set top_core_space_x [expr {21 * $site_width}]
 set top_core_space_y $block_step_y
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
+set clock_pin_layer Metal5                 ;# top clock pins, where the trunk starts
 set strap_pin_clearance 0.8                ;# from a lane pin to a Metal4 strap
 
 # POWER GRID
@@ -52,11 +61,13 @@ set metal5_strap_pitch [expr {30 * $reserved_period}]
 set top_metal4_strap_width 1.20
 set top_metal4_strap_pitch 25.20
 set top_metal5_strap_pitch [expr {12 * $reserved_period}]
+set top_metal5_vdd_offset [expr {$metal5_strap_centre + $reserved_period}]
 set topmetal1_strap_width 2.20
 set topmetal1_strap_pitch 75.60
 
 # PLACEMENT
 set placement_density 0.65
+set port_buffer_cell sg13g2_buf_2
 set signal_layers Metal2-Metal5
 set top_signal_layers Metal2-TopMetal1
 set setup_margin 0.0
@@ -64,7 +75,7 @@ set setup_margin 0.0
 # CLOCK TREE AND GLOBAL ROUTE REPAIR
 # The top keeps setup margin from the clock tree on, because its arithmetic
 # in the pilot unit lost about 0.6 ns between global and detailed routing.
-set routed_setup_margin [dict get {eq_lane 0.0 nutria_demod 0.4} $::env(TOP)]
+set routed_setup_margins {eq_lane 0.0 nutria_demod 0.4}
 
 # CLOCK TREE
 # The tree's own skew is bounded well inside the plan's 0.7 ns, because the

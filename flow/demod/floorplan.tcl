@@ -43,8 +43,7 @@ set sram_height [expr {double([lindex $sram_size 1]) / $dbu}]
 set column_pitch [expr {$lane_width + $lane_channel}]
 set least_pitch [expr {$sram_width + 2 * $macro_halo}]
 if {$column_pitch < $least_pitch} {
-  puts [format "outline: lane pitch %.2f um widened to %.2f um to clear the SRAMs" $column_pitch $least_pitch]
-  set column_pitch $least_pitch
+  error [format "lane pitch %.2f um does not clear the SRAMs, which need %.2f um" $column_pitch $least_pitch]
 }
 set column_width [expr {max($lane_width, $sram_width)}]
 set cut_x [expr {max($macro_halo, $lane_channel / 2.0, ($column_pitch - $sram_width) / 2.0)}]
@@ -91,9 +90,12 @@ proc build_floorplan {channel} {
 
   set row_y [dict create H0 $y_h0 D0 $y_d0 D1 $y_d1 H1 $y_h1]
   set row_orientation [dict create H0 MX D0 R0 D1 MX H1 R0]
+  # Lanes are counted in whole sites, so that every channel is the same.
+  set pitch_sites [expr {round($::column_pitch / $::site_width)}]
+  set first_site [expr {round(($::top_core_space_x + $::end_margin + ($::column_width - $::lane_width) / 2.0) / $::site_width)}]
   for {set column 0} {$column < 4} {incr column} {
-    set centre [expr {$::top_core_space_x + $::end_margin + $::column_width / 2.0 + $column * $::column_pitch}]
-    set lane_x [snap [expr {$centre - $::lane_width / 2.0}] $::site_width]
+    set lane_x [expr {($first_site + $column * $pitch_sites) * $::site_width}]
+    set centre [expr {$lane_x + $::lane_width / 2.0}]
     place_fixed $::lane($column) $lane_x $y_lanes R0
     set sram_x [snap [expr {$centre - $::sram_width / 2.0}] $::site_width]
     dict for {row y} $row_y {
@@ -115,13 +117,24 @@ proc build_floorplan {channel} {
 set channel $least_channel
 set row_area [build_floorplan $channel]
 for {set pass 0} {$pass < 2} {incr pass} {
-  set missing [expr {$cell_area / $top_utilization - $row_area}]
+  set missing [expr {$cell_area * (1.0 + $top_growth) / $top_utilization - $row_area}]
   set channel [expr {max($least_channel, $channel + $missing / (2 * $core_width))}]
   set channel [step_up $channel $row_height]
   set row_area [build_floorplan $channel]
 }
 source flow/common/tracks.tcl
 set_routing_layers -signal $top_signal_layers
+
+# CHANNELS
+set channels {}
+for {set column 1} {$column < 4} {incr column} {
+  set gap [expr {double([[$lane($column) getBBox] xMin] - [[$lane([expr {$column - 1}]) getBBox] xMax]) / $dbu}]
+  lappend channels [format %.2f $gap]
+}
+puts "outline: lane channels $channels um"
+if {[llength [lsort -unique $channels]] != 1 || [lindex $channels 0] > 40.0} {
+  error "lane channels $channels um are unequal or wider than 40 um"
+}
 
 puts [format "outline: die %.2f x %.2f um, channels %.2f um, lane row at %.2f um, end margins %.2f um" \
   $die_width $die_height $channel $y_lanes $end_margin]
@@ -159,6 +172,30 @@ foreach bus {test_mode scan_en clk rst_n} {
 place_edge_pins $ahb west [lindex $core 1] $y_d0 $pin_layer_horizontal
 place_edge_pins $scan west $y_d0 $y_lanes $pin_layer_horizontal
 place_edge_pins $core_controls west [expr {$y_lanes + $lane_height / 2.0 - 20.0}] [expr {$y_lanes + $lane_height / 2.0 + 20.0}] $pin_layer_horizontal
+
+# CLOCK PINS
+# The clock pins move to the nearest Metal5 track midway between reserved
+# tracks and clear of the straps, so that each tree leaves its pin on a
+# trunk layer.
+set strap_first [expr {[lindex $core 1] + $top_metal5_vdd_offset}]
+set strap_step [expr {$top_metal5_strap_pitch / 2.0}]
+set strap_reach [expr {$metal5_strap_width / 2.0 + 0.8}]
+foreach port {clk hclk} {
+  set pin [lindex [[$block findBTerm $port] getBPins] 0]
+  set y [expr {double([[$pin getBBox] yCenter]) / $dbu}]
+  set track [expr {round(($y - $reserved_first) / $horizontal_pitch)}]
+  for {set offset 0} {$offset < 40} {incr offset} {
+    set candidate [expr {$track + ($offset % 2 ? ($offset + 1) / 2 : -$offset / 2)}]
+    set along [expr {$reserved_first + $candidate * $horizontal_pitch}]
+    set strap_distance [expr {abs(fmod($along - $strap_first + 100 * $strap_step, $strap_step))}]
+    set strap_distance [expr {min($strap_distance, $strap_step - $strap_distance)}]
+    if {$candidate % 4 == 2 && $strap_distance > $strap_reach} {
+      break
+    }
+  }
+  place_pin -pin_name $port -layer $clock_pin_layer -location [list 0 $along] -force_to_die_boundary
+  puts [format "pins: %s on %s at %.2f um" $port $clock_pin_layer $along]
+}
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

@@ -17,7 +17,7 @@ define_pdn_grid -name top -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid top -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer Metal4 -width $top_metal4_strap_width -pitch $top_metal4_strap_pitch \
   -offset [expr {$top_metal4_strap_pitch / 4.0}]
-set vdd_centre [expr {$metal5_strap_centre + $reserved_period}]
+set vdd_centre $top_metal5_vdd_offset
 set vss_centre [expr {$vdd_centre + $top_metal5_strap_pitch / 2.0}]
 add_pdn_stripe -grid top -layer Metal5 -width $metal5_strap_width -pitch $top_metal5_strap_pitch \
   -offset $vdd_centre -nets VDD

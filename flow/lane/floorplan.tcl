@@ -12,7 +12,7 @@ source flow/common/area.tcl
 set sram [[ord::get_db] findMaster RM_IHPSG13_2P_512x32_c2_bm_bist]
 set sram_width [expr {double([$sram getWidth]) / $dbu}]
 set width [expr {ceil(($sram_width + $sram_gap - $lane_channel) / $site_width) * $site_width}]
-set core_area [expr {$cell_area / $lane_utilization}]
+set core_area [expr {$cell_area * (1.0 + $lane_growth) / $lane_utilization}]
 set height [expr {ceil($core_area / $width / $block_step_y) * $block_step_y}]
 puts [format "outline: %.2f x %.2f um, utilization %.1f%%" $width $height [expr {100.0 * $cell_area / ($width * $height)}]]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site_name

@@ -1,0 +1,51 @@
+# CLOCK TRUNK LAYERS
+# Clock nets that drive tree cells or a block's clock pin keep to the trunk
+# layers. The router's own clock range leaves out every net that also
+# reaches a register, so the nets are named one by one.
+proc clock_net_drives_tree {net} {
+  set tree 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    set pin [lindex [get_lib_pins -quiet */[$master getName]/[[$iterm getMTerm] getName]] 0]
+    if {[$master isBlock]} {
+      set tree 1
+    } elseif {$pin ne "" && ![get_property $pin is_register_clock] && [$master getType] ne "CORE_ANTENNACELL"} {
+      set tree 1
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend ::clock_nets_pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $tree
+}
+
+set block [ord::get_db_block]
+set clock_nets_pending {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set term [$block findBTerm [get_full_name $source]]
+    if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+      lappend clock_nets_pending [$term getNet]
+    }
+  }
+}
+set trunk_nets {}
+array unset clock_net_seen
+while {[llength $clock_nets_pending] > 0} {
+  set net [lindex $clock_nets_pending 0]
+  set clock_nets_pending [lrange $clock_nets_pending 1 end]
+  if {[info exists clock_net_seen($net)]} {
+    continue
+  }
+  set clock_net_seen($net) 1
+  if {[clock_net_drives_tree $net]} {
+    lappend trunk_nets [$net getName]
+  }
+}
+set_net_routing -layers $clock_trunk_layers $trunk_nets
+puts "clock trunks: [llength $trunk_nets] nets on $clock_trunk_layers"
