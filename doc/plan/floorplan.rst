@@ -53,7 +53,7 @@ are 58% in a lane and 53% at the top.
 - Lane. With ``A_lane`` the synthesized cell area of one lane, scan flops
   included, the lane core is ``A_lane / 0.58``. The lane is as wide as one
   SRAM column less the lane channel, ``685.49 + 95 - 40`` um rounded up to
-  a site, 740.64 um, and its height follows from the area.
+  a site, about 741 um, and its height follows from the area.
 - Width of the top. Four lanes at a pitch of the lane width plus a channel
   of at most 40 um (a whole number of sites, 39.84 um), plus a margin at
   each end for the rings and the west pins. Each SRAM row holds four
