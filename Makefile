@@ -27,7 +27,7 @@ export DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g
 include tools/tools.mk
 
 .PHONY: all lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-route lane-final lane-views lane-bad-inputs \
-  demod-synth demod-floorplan demod-gpl demod-place demod-cts demod-grt demod-route demod-final pictures FORCE
+  demod-synth demod-floorplan demod-gpl demod-place demod-cts demod-grt demod-route demod-eco demod-final pictures FORCE
 all: demod-place
 
 # CONTENT STAMPS
@@ -52,7 +52,8 @@ CTS_TCL := $(addprefix $(FLOW)/common/,cts.tcl clock_report.tcl sram_clock_detac
   scan_enable.tcl scan_enable_tree.tcl scan_enable_split.tcl) $(PNR_SETTINGS)
 PLACE_TCL := $(addprefix $(FLOW)/common/,place.tcl port_buffers.tcl port_diodes.tcl) $(FLOW)/scan_stitch.tcl
 GRT_TCL := $(FLOW)/common/grt.tcl $(FLOW)/common/clock_layers.tcl
-ROUTE_TCL := $(FLOW)/common/route.tcl $(FLOW)/common/clock_layers.tcl $(FLOW)/common/parasitics.tcl
+ROUTE_TCL := $(addprefix $(FLOW)/common/,route.tcl violations.tcl clock_layers.tcl parasitics.tcl)
+ECO_TCL := $(addprefix $(FLOW)/common/,eco.tcl violations.tcl clock_layers.tcl parasitics.tcl) $(PNR_SETTINGS)
 FINAL_TCL := $(FLOW)/common/final.tcl $(FLOW)/common/gds_merge.py
 
 # LATER STAGES
@@ -137,8 +138,8 @@ lane-views: $(LANE)/eq_lane.lef
 
 # BAD INPUTS
 # Each check of the later stages must refuse one input: a scan enable tree
-# held to two loads a net, a detailed route stopped after one second, and a
-# GDS merge without the cells' GDS.
+# held to two loads a net, a detailed route stopped after one second, a GDS
+# merge without the cells' GDS, and a final stage given a gate on a long wire.
 LANE_BAD := $(LANE)/bad_inputs
 lane-bad-inputs: $(LANE)/9_final.odb
 	@mkdir -p $(LANE_BAD)
@@ -154,6 +155,12 @@ lane-bad-inputs: $(LANE)/9_final.odb
 	  $(PYTHON_EXE) $(FLOW)/common/gds_merge.py $(LANE)/9_final.def eq_lane $(LANE_BAD)/eq_lane.gds > $(LANE_BAD)/gds.log 2>&1; then \
 	  echo "GDS merge passed without the cells' GDS"; exit 1; fi
 	grep -m 3 'has no layout' $(LANE_BAD)/gds.log
+	env $(LANE_ENV) BUILD_DIR=$(LANE_BAD) FROM_STAGE=../9_final \
+	  $(PNR) $(FLOW)/common/antenna_bad.tcl > $(LANE_BAD)/antenna_bad.log 2>&1 || { tail -20 $(LANE_BAD)/antenna_bad.log; exit 1; }
+	if env $(LANE_ENV) BUILD_DIR=$(LANE_BAD) FROM_STAGE=antenna_bad STAGE=9_final \
+	  $(PNR) $(FLOW)/common/final.tcl > $(LANE_BAD)/final.log 2>&1; then \
+	  echo "final stage passed a gate on a long wire"; exit 1; fi
+	grep 'break the antenna rules' $(LANE_BAD)/final.log
 
 # DEMODULATOR
 DEMOD := $(BUILD)/demod
@@ -199,8 +206,12 @@ $(eval $(call pnr_stage,$(DEMOD),7_grt,6_cts,$(FLOW)/common/grt.tcl,$(DEMOD_ENV)
 $(eval $(call stamp,$(DEMOD)/8_route,$(DEMOD)/7_grt.sum,$(ROUTE_TCL)))
 $(eval $(call pnr_stage,$(DEMOD),8_route,7_grt,$(FLOW)/common/route.tcl,$(DEMOD_ENV)))
 
-$(eval $(call stamp,$(DEMOD)/9_final,$(DEMOD)/8_route.sum,$(FINAL_TCL)))
-$(eval $(call pnr_stage,$(DEMOD),9_final,8_route,$(FLOW)/common/final.tcl,$(DEMOD_ENV)))
+# The top's routed database gets one more round of repair on extracted wires.
+$(eval $(call stamp,$(DEMOD)/8_eco,$(DEMOD)/8_route.sum,$(ECO_TCL)))
+$(eval $(call pnr_stage,$(DEMOD),8_eco,8_route,$(FLOW)/common/eco.tcl,$(DEMOD_ENV)))
+
+$(eval $(call stamp,$(DEMOD)/9_final,$(DEMOD)/8_eco.sum,$(FINAL_TCL)))
+$(eval $(call pnr_stage,$(DEMOD),9_final,8_eco,$(FLOW)/common/final.tcl,$(DEMOD_ENV)))
 $(DEMOD)/nutria_demod.gds: $(DEMOD)/9_final.odb $(LANE)/eq_lane.gds
 	$(call gds_merge,$(DEMOD),nutria_demod,$(TECH_LEF) $(SC_LEF) $(SRAM) $(LANE)/eq_lane.lef,$(CELL_GDS) $(SRAM_GDS) $(LANE)/eq_lane.gds)
 
@@ -217,6 +228,7 @@ demod-place: $(DEMOD)/5_place.odb
 demod-cts: $(DEMOD)/6_cts.odb
 demod-grt: $(DEMOD)/7_grt.odb
 demod-route: $(DEMOD)/8_route.odb
+demod-eco: $(DEMOD)/8_eco.odb
 demod-final: $(DEMOD)/nutria_demod.gds $(DEMOD)/9_final.signoff.def
 
 # PICTURES

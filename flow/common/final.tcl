@@ -5,6 +5,9 @@ source flow/common/clock_report.tcl
 # CHECKS
 check_placement -verbose
 set antenna_violations [check_antennas -report_file $build/9_final.antenna.rpt]
+if {$antenna_violations > 0} {
+  error "$antenna_violations nets break the antenna rules, see $build/9_final.antenna.rpt"
+}
 source flow/common/scan_enable.tcl
 
 # TIMING
@@ -12,12 +15,6 @@ source flow/common/parasitics.tcl
 report_clock_arrivals
 report_clock_min_period
 source flow/common/report.tcl
-
-# ANTENNAS
-# Any antenna violation stops the stage, after the reports are written.
-if {$antenna_violations > 0} {
-  error "$antenna_violations nets break the antenna rules, see $build/9_final.antenna.rpt"
-}
 
 # OUTPUTS
 # The netlist leaves out fill, which has no logic.

@@ -1,16 +1,9 @@
 set clock_tree_built 1
 source flow/common/load.tcl
 source flow/common/clock_report.tcl
-set stage $::env(STAGE)
-
-proc router_violations {report} {
-  set file [open $report]
-  set count [regexp -all -line {^violation type} [read $file]]
-  close $file
-  return $count
-}
-
+source flow/common/violations.tcl
 source flow/common/clock_layers.tcl
+set stage $::env(STAGE)
 
 # DETAILED ROUTE
 # A call that leaves violations is followed by another, which goes on from

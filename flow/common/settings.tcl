@@ -95,9 +95,10 @@ set scan_enable_buffer sg13g2_buf_4
 
 # ROUTING
 # Metal2 and Metal3 lose the most capacity to pin access. TopMetal1 is the
-# only layer that crosses an SRAM row north to south, so it keeps all its
-# capacity.
-set routing_adjustments {Metal2 0.45 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.0}
+# only layer that crosses an SRAM row north to south, but its wide wires and
+# vias crowd at the row edges, where full use left shorts that the detailed
+# router could not clear.
+set routing_adjustments {Metal2 0.45 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set route_calls 3

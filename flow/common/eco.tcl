@@ -1,0 +1,57 @@
+set clock_tree_built 1
+source flow/common/load.tcl
+source flow/common/clock_report.tcl
+source flow/common/violations.tcl
+set stage $::env(STAGE)
+
+# ROUTER SETTINGS
+if {[info exists ::env(PNR_SETTINGS)]} {
+  source $::env(PNR_SETTINGS)
+}
+source flow/common/clock_layers.tcl
+
+# REPAIR ON EXTRACTED WIRES
+# Sign-off raises the extracted capacitance by 12% for setup and slew and
+# lowers it by 12% for hold, so the repair keeps margins beyond the flow's
+# extraction. Fillers leave first to make room, and come back once the
+# routes are final.
+set drc_report $build/$stage.drc.rpt
+set eco_setup_margin 0.3
+set eco_hold_margin 0.05
+set eco_limit_margin 15
+remove_fillers
+define_process_corner -ext_model_index 0 X
+repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+  -extract_args [list -ext_model_file $::env(EXTRACTION_RULES)] \
+  -design_args [list -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin] \
+  -route_args [list -output_drc $drc_report]
+
+# ANTENNAS
+# Nets that the route or the repair left over the antenna ratio get diodes or
+# bridges, and the changed nets are routed again.
+if {[check_antennas] > 0} {
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  detailed_placement
+  detailed_route -output_drc $drc_report -verbose 1
+}
+detailed_route -check_only -output_drc $drc_report
+set violations [router_violations $drc_report]
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ROUTER VIOLATIONS
+puts "router violations: $violations"
+if {$violations > 0} {
+  write_db $build/$stage.failed.odb
+  write_def $build/$stage.failed.def
+  error "the repair left $violations router violations, see $drc_report"
+}
+check_antennas -report_file $build/$stage.antenna.rpt
+
+source flow/common/parasitics.tcl
+report_clock_arrivals
+source flow/common/report.tcl
+source flow/common/save.tcl
