@@ -53,7 +53,7 @@ CTS_TCL := $(addprefix $(FLOW)/common/,cts.tcl clock_report.tcl sram_clock_detac
 PLACE_TCL := $(addprefix $(FLOW)/common/,place.tcl port_buffers.tcl port_diodes.tcl) $(FLOW)/scan_stitch.tcl
 GRT_TCL := $(FLOW)/common/grt.tcl $(FLOW)/common/clock_layers.tcl
 ROUTE_TCL := $(addprefix $(FLOW)/common/,route.tcl violations.tcl clock_layers.tcl parasitics.tcl)
-ECO_TCL := $(addprefix $(FLOW)/common/,eco.tcl violations.tcl clock_layers.tcl parasitics.tcl) $(PNR_SETTINGS)
+ECO_TCL := $(addprefix $(FLOW)/common/,eco.tcl padding.tcl violations.tcl clock_layers.tcl parasitics.tcl via_resistance.tcl) $(PNR_SETTINGS)
 FINAL_TCL := $(FLOW)/common/final.tcl $(FLOW)/common/gds_merge.py
 
 # LATER STAGES

@@ -1,5 +1,6 @@
 set clock_tree_built 1
 source flow/common/load.tcl
+source flow/common/padding.tcl
 source flow/common/clock_report.tcl
 source flow/common/violations.tcl
 set stage $::env(STAGE)
@@ -20,6 +21,7 @@ set eco_setup_margin 0.3
 set eco_hold_margin 0.05
 set eco_limit_margin 15
 remove_fillers
+source flow/common/via_resistance.tcl
 define_process_corner -ext_model_index 0 X
 repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
   -extract_args [list -ext_model_file $::env(EXTRACTION_RULES)] \

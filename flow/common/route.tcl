@@ -22,6 +22,14 @@ for {set call 2} {$violations > 0 && $call <= $route_calls && $route_limits eq "
   set violations [router_violations $drc_report]
 }
 
+# Markers that the calls leave, such as shorts of wide TopMetal1 wires at
+# the SRAM row edges, are mended in place where possible.
+if {$violations > 0 && $route_limits eq ""} {
+  finish_route
+  detailed_route -check_only -output_drc $drc_report
+  set violations [router_violations $drc_report]
+}
+
 # FILL
 filler_placement $fill_cells
 global_connect
