@@ -19,7 +19,7 @@ source flow/common/clock_layers.tcl
 set drc_report $build/$stage.drc.rpt
 set eco_setup_margin 0.3
 set eco_hold_margin 0.05
-set eco_limit_margin 15
+set eco_limit_margin 20
 remove_fillers
 source flow/common/via_resistance.tcl
 define_process_corner -ext_model_index 0 X
@@ -27,6 +27,17 @@ repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_marg
   -extract_args [list -ext_model_file $::env(EXTRACTION_RULES)] \
   -design_args [list -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin] \
   -route_args [list -output_drc $drc_report]
+
+# LIMITS ON EXTRACTED WIRES
+# The repair above calls for slew and load repair only where a limit itself
+# is broken, so nets within 12% of a limit, which sign-off's capacitance
+# takes over, are repaired here with the margin.
+source flow/common/parasitics.tcl
+global_route -start_incremental
+repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $drc_report -verbose 1
 
 # ANTENNAS
 # Nets that the route or the repair left over the antenna ratio get diodes or
