@@ -54,7 +54,7 @@ first three exhaustively (doc/plan/memory.rst).
      - ``A_DIN`` needs 1.03 ns of hold at the slow corner, a register gives 0.35 ns, so about 900 SRAM pins miss by up to 0.72 ns.
      - serious
      - SRAM clock pins are scheduled about 0.9 ns early, which also helps the read path. Retiming latches are the fallback.
-     - Routed timing at the slow and fast corners on the SRAM pins, and scripts/flat_timing with the SRAM pins' offset (first full pass, not yet run)
+     - Routed timing at every corner in ``demod-route-2`` (hold +0.049 ns at worst, no hold buffers on the SRAM inputs), and the clock check of scripts/flat_timing: SRAM clock pins 1.09 ns ahead of the bank registers at the slow corner
    * - R7
      - Bank registers, SRAM tie-offs, crossbar, write muxes, skid and scan overhead reach about 5,900 cells before the pilot datapaths, against 14,000 for the top.
      - minor
@@ -64,7 +64,7 @@ first three exhaustively (doc/plan/memory.rst).
      - Column 0 bit 0 to lane 3 is at least 2.44 mm, beyond the 2 mm of the requirements.
      - minor
      - Mux at each lane's x, repeaters in the channels. It closes in one cycle with margin.
-     - Placed timing of the crossbar paths (runs/runs.rst)
+     - Crossbar paths into the lanes: +1.40 ns at placement (``demod-place-1``), and within the +0.244 ns worst setup slack of the routed top (``demod-route-2``)
    * - R9
      - At 14 bits a lane of about 22,000 cells makes the outline 1.32:1, at 10 bits 1.64:1.
      - minor

@@ -81,3 +81,23 @@ excluded) and the utilization of the rows left for cells.
      - 0 (router), KLayout not finished
      - 53,409 cells, 870,928 um2, 54.3% of the rows of a 3211.68 x 2029.86 um die
      - first_route.rst
+   * - ``lane-route-2``
+     - lane
+     - routed, GDS, whole sign-off PASS
+     - +0.923 (sign-off)
+     - 0
+     - +0.106
+     - 0
+     - 0 (router and KLayout)
+     - 227,727 um2, 58.1% of a 741.12 x 529.20 um core
+     - second_route.rst
+   * - ``demod-route-2``
+     - demod
+     - routed, GDS, whole sign-off
+     - +0.244 (sign-off), +0.342 flat
+     - 0
+     - +0.049 (sign-off), +0.021 flat
+     - 1,101 before detailed routing
+     - 0 (router), KLayout DRC_RESULT
+     - 57,250 cells, 893,042 um2, 53.8% of the rows of a 3252.48 x 2029.86 um die
+     - second_route.rst

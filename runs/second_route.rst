@@ -46,3 +46,78 @@ The whole sign-off passes:
 The rules report passes on the lane (clock layers, reserved tracks, 1,142
 padded cells), and so do the scan shift of its 8 chains and the floorplan
 check (utilization 58.1%).
+
+Top (``demod-route-2``)
+-----------------------
+
+The outline is 3252.48 x 2029.86 um with lane channels of 39.84 um, and the
+cells fill 53.8% of the rows after routing (57,250 cells, 893,042 um2 in
+1,661,471 um2). Global routing ended with an overflow of 1,101 tracks, all
+of which detailed routing and the repair stage cleared (no router
+violations, no antenna violations).
+
+The whole sign-off, with its own extraction:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  rtl          7 of 7 items passed
+
+.. list-table:: Worst slack by mode and corner (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - slow
+     - +0.244
+     - +0.263
+   * - func
+     - typical
+     - +2.339
+     - +0.134
+   * - func
+     - fast
+     - +2.988
+     - +0.049
+   * - shift
+     - slow
+     - +6.626
+     - +0.263
+   * - shift
+     - fast
+     - +7.940
+     - +0.049
+
+Static IR drop is 0.15% on VDD and 0.14% on VSS, against 1.5% at the top.
+
+The project's own checks on the final layouts, with the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing over the top and its four lanes
+     - setup +0.342 ns at the slow corner, hold +0.021 ns at the fast corner
+   * - Clock tree, flat over 10,660 registers (3,684 in the lanes)
+     - insertion delay 2.719 ns and skew 0.570 ns at the slow corner, 1.248 ns and 0.252 ns at the fast; SRAM clock pins 1.09 ns ahead of the bank registers at the slow corner, 0.42 ns at the fast
+   * - Scan shift through every chain of the final netlists
+     - 48 chains, 10,897 flops, all pass
+   * - Four-state reset check on the final netlists
+     - no unknown control output, pass
+   * - Floorplan check (placed)
+     - pass at both levels
+   * - Rules report
+     - reserved tracks and padding pass; clock layers fail, 445 shapes on Metal1 to Metal3 on 242 clock nets, all listed ones on the SRAM clock tree's root net ``sram_clock``
+
+The clock-layer miss is listed in signoff/pending. The SRAM clock tree is
+built apart from the registers' tree (first_route.rst), and its nets did
+not get the Metal4 and Metal5 range that the registers' trunk nets have.
