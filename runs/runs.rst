@@ -98,6 +98,6 @@ excluded) and the utilization of the rows left for cells.
      - 0
      - +0.049 (sign-off), +0.021 flat
      - 1,101 before detailed routing
-     - 0 (router), KLayout DRC_RESULT
+     - 0 (router), KLayout not finished
      - 57,250 cells, 893,042 um2, 53.8% of the rows of a 3252.48 x 2029.86 um die
      - second_route.rst
