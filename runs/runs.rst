@@ -78,7 +78,7 @@ excluded) and the utilization of the rows left for cells.
      - -0.085
      - +0.036
      - 603
-     - 0 (router), KLayout not finished
+     - 0 (router), KLayout stopped before its verdict
      - 53,409 cells, 870,928 um2, 54.3% of the rows of a 3211.68 x 2029.86 um die
      - first_route.rst
    * - ``lane-route-2``
@@ -98,6 +98,6 @@ excluded) and the utilization of the rows left for cells.
      - 0
      - +0.049 (sign-off), +0.021 flat
      - 1,101 before detailed routing
-     - 0 (router), KLayout not finished
+     - 0 (router), KLayout stopped before its verdict
      - 57,250 cells, 893,042 um2, 53.8% of the rows of a 3252.48 x 2029.86 um die
      - second_route.rst

@@ -56,7 +56,9 @@ cells fill 53.8% of the rows after routing (57,250 cells, 893,042 um2 in
 of which detailed routing and the repair stage cleared (no router
 violations, no antenna violations).
 
-The whole sign-off, with its own extraction:
+The whole sign-off, with its own extraction, passed every check that
+finished. It was stopped after about 30 minutes of DRC, inside the kit's
+extra rule decks, so the top has no DRC verdict and no record row yet:
 
 .. code-block:: text
 
@@ -98,7 +100,10 @@ The whole sign-off, with its own extraction:
 
 Static IR drop is 0.15% on VDD and 0.14% on VSS, against 1.5% at the top.
 
-The project's own checks on the final layouts, with the flow's extraction:
+The project's own checks on the final layouts, with the flow's extraction.
+The flow's RC script gives vias a tenth of the technology LEF's resistance,
+so the flat figures are optimistic. The repair stage on the routed top uses
+the LEF's values, which is what closed hold at the SRAM inputs at sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -118,6 +123,9 @@ The project's own checks on the final layouts, with the flow's extraction:
    * - Rules report
      - reserved tracks and padding pass; clock layers fail, 445 shapes on Metal1 to Metal3 on 242 clock nets, all listed ones on the SRAM clock tree's root net ``sram_clock``
 
-The clock-layer miss is listed in signoff/pending. The SRAM clock tree is
-built apart from the registers' tree (first_route.rst), and its nets did
-not get the Metal4 and Metal5 range that the registers' trunk nets have.
+The clock-layer miss is listed in signoff/pending. Five long trunks of the
+SRAM clock tree, which is built apart from the registers' tree, leave
+Metal4 and Metal5 in the crowded channel A (``sram_clock`` by 298 um,
+``clknet_0_sram_clock`` by 167 um). Rerouting them alone found no room.
+Not run on this layout: DRC to its end, flat timing on the sign-off's
+extraction, and ``make signoff`` in one go.
