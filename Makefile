@@ -45,7 +45,7 @@ endef
 RTL_FILES = $(shell grep -v '^\s*\(\#\|//\|$$\)' rtl/files.f)
 LANE_RTL = rtl/common/nutria_pkg.sv $(sort $(wildcard rtl/lane/*.sv))
 # Each stage is stamped with the common scripts that it sources.
-COMMON_TCL := $(addprefix $(FLOW)/common/,settings.tcl load.tcl save.tcl area.tcl scan_replace.tcl tracks.tcl pins.tcl)
+COMMON_TCL := $(addprefix $(FLOW)/common/,settings.tcl load.tcl save.tcl area.tcl scan_replace.tcl tracks.tcl pins.tcl) $(PNR_COMMANDS)
 PDN_TCL := $(FLOW)/common/check_reserved.tcl $(FLOW)/common/reserved_tracks.tcl
 REPORT_TCL := $(FLOW)/common/padding.tcl $(FLOW)/common/report.tcl
 CTS_TCL := $(addprefix $(FLOW)/common/,cts.tcl clock_report.tcl sram_clock_detach.tcl sram_clock_attach.tcl \
@@ -79,7 +79,7 @@ $(eval $(call stamp,$(LANE)/synth,,tools/synth.tcl tools/tools.mk $(LANE_RTL) $(
 $(LANE)/synth.v: $(LANE)/synth.sum
 	env $(LANE_ENV) OUT_DIR=$(LANE) RTL_FILES="$(LANE_RTL)" BLACKBOXES= \
 	  $(SYNTHESIS) > $(LANE)/synth.log 2>&1 || { tail -20 $(LANE)/synth.log; exit 1; }
-	@grep -h 'FLOW-040' $(LANE)/synth.log
+	@grep -h '$(SYNTHESIS_SUMMARY)' $(LANE)/synth.log
 
 $(eval $(call stamp,$(LANE)/2_floorplan,$(LANE)/synth.sum,$(COMMON_TCL) $(FLOW)/lane/floorplan.tcl))
 $(LANE)/2_floorplan.odb: $(LANE)/2_floorplan.sum | $(LANE)/synth.v
@@ -118,7 +118,7 @@ $(LANE)/eq_lane.gds: $(LANE)/9_final.odb
 # Views come from the final stage, one session a corner, from an SDC
 # without driving cells, whose slow-corner delay would enter every arc.
 LANE_VIEW_STAGE ?= 9_final
-$(eval $(call stamp,$(LANE)/views,$(LANE)/$(LANE_VIEW_STAGE).sum,$(FLOW)/common/views.tcl $(FLOW)/common/abstract_pins.tcl,$(LANE_VIEW_STAGE)))
+$(eval $(call stamp,$(LANE)/views,$(LANE)/$(LANE_VIEW_STAGE).sum,$(FLOW)/common/views.tcl $(FLOW)/common/abstract_pins.tcl $(PNR_COMMANDS),$(LANE_VIEW_STAGE)))
 $(LANE)/eq_lane.lef: $(LANE)/views.sum | $(LANE)/$(LANE_VIEW_STAGE).odb
 	sed '/set_driving_cell/d' $(LANE_SDC) > $(LANE)/views.sdc
 	for corner in slow typ fast; do \
@@ -175,7 +175,7 @@ $(eval $(call stamp,$(DEMOD)/synth,$(LANE)/views.sum,tools/synth.tcl tools/tools
 $(DEMOD)/synth.v: $(DEMOD)/synth.sum | $(LANE)/eq_lane.lef
 	env $(DEMOD_ENV) OUT_DIR=$(DEMOD) RTL_FILES="$(RTL_FILES)" BLACKBOXES=eq_lane \
 	  $(SYNTHESIS) > $(DEMOD)/synth.log 2>&1 || { tail -20 $(DEMOD)/synth.log; exit 1; }
-	@grep -h 'FLOW-040' $(DEMOD)/synth.log
+	@grep -h '$(SYNTHESIS_SUMMARY)' $(DEMOD)/synth.log
 
 $(eval $(call stamp,$(DEMOD)/2_floorplan,$(DEMOD)/synth.sum,$(COMMON_TCL) $(FLOW)/demod/floorplan.tcl))
 $(DEMOD)/2_floorplan.odb: $(DEMOD)/2_floorplan.sum | $(DEMOD)/synth.v

@@ -47,5 +47,5 @@ while {[llength $clock_nets_pending] > 0} {
     lappend trunk_nets [$net getName]
   }
 }
-set_net_routing -layers $clock_trunk_layers $trunk_nets
+keep_nets_on_layers $clock_trunk_layers $trunk_nets
 puts "clock trunks: [llength $trunk_nets] nets on $clock_trunk_layers"

@@ -12,7 +12,7 @@ if {[info exists ::env(PNR_SETTINGS)]} {
 # lower layers to reach the register pins.
 set_routing_layers -clock $clock_trunk_layers
 source flow/common/sram_clock_detach.tcl
-clock_tree_synthesis -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size -apply_ndr none
+clock_tree_synthesis {*}[clock_tree_skew_bound $clock_max_skew] -sink_clustering_size $clock_cluster_size -apply_ndr none
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -23,10 +23,7 @@ set eco_limit_margin 20
 remove_fillers
 source flow/common/via_resistance.tcl
 define_process_corner -ext_model_index 0 X
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-  -extract_args [list -ext_model_file $::env(EXTRACTION_RULES)] \
-  -design_args [list -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin] \
-  -route_args [list -output_drc $drc_report]
+repair_on_extraction $eco_setup_margin $eco_hold_margin $::env(EXTRACTION_RULES) $eco_limit_margin $drc_report
 
 # LIMITS ON EXTRACTED WIRES
 # The repair above calls for slew and load repair only where a limit itself
@@ -47,7 +44,7 @@ if {[check_antennas] > 0} {
   detailed_placement
   detailed_route -output_drc $drc_report -verbose 1
 }
-detailed_route -check_only -output_drc $drc_report
+check_routes $drc_report
 set violations [router_violations $drc_report]
 
 # FILL

@@ -1,4 +1,5 @@
 source flow/common/settings.tcl
+source $::env(PNR_COMMANDS)
 
 # LIBRARIES
 read_lef $::env(TECH_LEF)

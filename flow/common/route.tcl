@@ -12,9 +12,9 @@ set stage $::env(STAGE)
 set drc_report $build/$stage.drc.rpt
 set route_limits {}
 if {[info exists ::env(ROUTE_TIME_LIMIT)]} {
-  set route_limits [list -droute_time_limit $::env(ROUTE_TIME_LIMIT)]
+  set route_limits [route_time_limit $::env(ROUTE_TIME_LIMIT)]
 }
-detailed_route -output_drc $drc_report -verbose 1 -first_nets $trunk_nets {*}$route_limits
+detailed_route -output_drc $drc_report -verbose 1 {*}[route_nets_first $trunk_nets] {*}$route_limits
 set violations [router_violations $drc_report]
 for {set call 2} {$violations > 0 && $call <= $route_calls && $route_limits eq ""} {incr call} {
   puts "router violations: $violations, route call $call"
@@ -25,8 +25,8 @@ for {set call 2} {$violations > 0 && $call <= $route_calls && $route_limits eq "
 # Markers that the calls leave, such as shorts of wide TopMetal1 wires at
 # the SRAM row edges, are mended in place where possible.
 if {$violations > 0 && $route_limits eq ""} {
-  finish_route
-  detailed_route -check_only -output_drc $drc_report
+  mend_route_markers
+  check_routes $drc_report
   set violations [router_violations $drc_report]
 }
 

@@ -53,7 +53,7 @@ foreach {iterm net_name} $sram_clock_pins {
   $iterm connect $sram_net
 }
 detailed_placement
-clock_tree_synthesis -clk_nets sram_clock -max_skew $sram_clock_max_skew -sink_clustering_size 2 \
+clock_tree_synthesis -clk_nets sram_clock {*}[clock_tree_skew_bound $sram_clock_max_skew] -sink_clustering_size 2 \
   -buf_list $sram_clock_buffers
 detailed_placement
 

@@ -1,4 +1,5 @@
 source flow/common/settings.tcl
+source $::env(PNR_COMMANDS)
 
 # LIBRARIES
 # One corner in this session, so that the view gets that corner's delays alone.
@@ -33,6 +34,6 @@ if {[info exists clock_tree_built]} {
 set top $::env(TOP)
 write_timing_model -library_name ${top}_$corner -cell_name $top $build/${top}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -edge_detail $abstract_edge_detail $build/$top.lef
+  write_block_abstract $abstract_edge_detail $build/$top.lef
   source flow/common/abstract_pins.tcl
 }
