@@ -47,21 +47,5 @@ if {[check_antennas] > 0} {
 check_routes $drc_report
 set violations [router_violations $drc_report]
 
-# FILL
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# ROUTER VIOLATIONS
-puts "router violations: $violations"
-if {$violations > 0} {
-  write_db $build/$stage.failed.odb
-  write_def $build/$stage.failed.def
-  error "the repair left $violations router violations, see $drc_report"
-}
-check_antennas -report_file $build/$stage.antenna.rpt
-
-source flow/common/parasitics.tcl
-report_clock_arrivals
-source flow/common/report.tcl
-source flow/common/save.tcl
+set route_failure "the repair left"
+source flow/common/route_finish.tcl

@@ -1,22 +1,9 @@
 # PORT BUFFERS
 # Every data input but the clocks reaches its logic through one buffer.
-set block [ord::get_db_block]
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-
+source flow/common/data_inputs.tcl
 set port_buffers 0
-foreach bterm [$block getBTerms] {
+foreach bterm [data_input_terms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  if {[$bterm getName] in $clock_ports} {
-    continue
-  }
   set loads [$net getITerms]
   if {[llength $loads] == 0} {
     continue

@@ -7,22 +7,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set diode_master [[ord::get_db] findMaster $antenna_cell]
-set clock_nets {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_nets [get_full_name $source]
-  }
-}
-
+source flow/common/data_inputs.tcl
 set diodes 0
-foreach bterm [$block getBTerms] {
+foreach bterm [data_input_terms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  if {[$bterm getName] in $clock_nets} {
-    continue
-  }
   set pin [$bterm getBBox]
   set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - [$diode_master getWidth])}]
   set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - [$diode_master getHeight])}]

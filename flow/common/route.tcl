@@ -30,22 +30,5 @@ if {$violations > 0 && $route_limits eq ""} {
   set violations [router_violations $drc_report]
 }
 
-# FILL
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# ROUTER VIOLATIONS
-# A route that leaves any violation is kept for study under another name.
-puts "router violations: $violations"
-if {$violations > 0} {
-  write_db $build/$stage.failed.odb
-  write_def $build/$stage.failed.def
-  error "detailed route left $violations violations, see $drc_report"
-}
-check_antennas -report_file $build/$stage.antenna.rpt
-
-source flow/common/parasitics.tcl
-report_clock_arrivals
-source flow/common/report.tcl
-source flow/common/save.tcl
+set route_failure "detailed route left"
+source flow/common/route_finish.tcl
