@@ -53,8 +53,11 @@ foreach {iterm net_name} $sram_clock_pins {
   $iterm connect $sram_net
 }
 detailed_placement
+# No non-default rule, as in the registers' tree: its doubled spacing leaves
+# one Metal5 track in four between the reserved tracks, and the router then
+# ran the trunks on Metal4 against its direction, under the straps on Metal3.
 clock_tree_synthesis -clk_nets sram_clock {*}[clock_tree_skew_bound $sram_clock_max_skew] -sink_clustering_size 2 \
-  -buf_list $sram_clock_buffers
+  -buf_list $sram_clock_buffers -apply_ndr none
 detailed_placement
 
 proc mean_arrival {pins} {
