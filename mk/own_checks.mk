@@ -165,6 +165,8 @@ clock-check-bad:
 .PHONY: signoff signoff-lane signoff-demod signoff-floorplan
 
 SIGNOFF_LOGS := $(OWN_CHECKS)/signoff
+# SIGNOFF_RUN_ARGS=--record renews runs/signoff.csv from the whole runs.
+SIGNOFF_RUN_ARGS ?=
 SIGNOFF_STEPS := lane-final demod-final signoff-lane signoff-demod scan-shift reset-xcheck reset-xcheck-netlist \
   flat-timing clock-check rules-report signoff-floorplan
 SIGNOFF_SETTINGS = SCAN_STAGE=$(FINAL_STAGE) RESET_XCHECK_NETLISTS="$(LANE)/$(FINAL_STAGE).v $(DEMOD)/$(FINAL_STAGE).v"
@@ -191,12 +193,12 @@ signoff:
 
 signoff-lane:
 	@mkdir -p $(SIGNOFF_LOGS)
-	signoff run signoff/lane.toml > $(SIGNOFF_LOGS)/signoff_lane_run.log 2>&1; status=$$?; \
+	signoff run signoff/lane.toml $(SIGNOFF_RUN_ARGS) > $(SIGNOFF_LOGS)/signoff_lane_run.log 2>&1; status=$$?; \
 	  tail -1 $(SIGNOFF_LOGS)/signoff_lane_run.log; exit $$status
 
 signoff-demod:
 	@mkdir -p $(SIGNOFF_LOGS)
-	signoff run signoff/demod.toml > $(SIGNOFF_LOGS)/signoff_demod_run.log 2>&1; status=$$?; \
+	signoff run signoff/demod.toml $(SIGNOFF_RUN_ARGS) > $(SIGNOFF_LOGS)/signoff_demod_run.log 2>&1; status=$$?; \
 	  tail -1 $(SIGNOFF_LOGS)/signoff_demod_run.log; exit $$status
 
 # Utilization and channel widths are judged on the placed layouts.

@@ -14,7 +14,14 @@ name = "eq_lane"
 lef = "build/lane/eq_lane.lef"
 gds = "build/lane/eq_lane.gds"
 lib = { slow = "build/lane/eq_lane_slow.lib", typical = "build/lane/eq_lane_typ.lib", fast = "build/lane/eq_lane_fast.lib" }
-report = "build/so_lane_full/report.json"
+report = "build/signoff/lane/report.json"
+
+# RULE DECKS
+# The top's DRC runs the kit's main rules, as sign-off's release does for a
+# design of over 10,000 cells; its extra rules run on one core for over an
+# hour on this die. The lane's runs take both.
+[decks]
+extra_rules = false
 
 # MODES
 [[mode]]
