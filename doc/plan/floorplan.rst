@@ -132,7 +132,11 @@ Clocking
 leaves and must keep the insertion delay within 5.1 ns and the skew within
 0.7 ns over every register, counted flat across the lanes. The top's tree
 balances against the lanes' own insertion delay, and taps the SRAM clock
-pins from an earlier point to give them their 0.9 ns lead. ``hclk`` feeds
+pins from an earlier point to give them their 0.9 ns lead. Neither tree
+takes the builder's non-default rule of doubled spacing: with every fourth
+Metal5 track reserved, that rule leaves one Metal5 track in four to a trunk,
+which then runs on Metal4 against its direction and dips to Metal3 under the
+straps. ``hclk`` feeds
 ``ahb_regs`` alone. In the ``shift`` mode both clocks run at 25 MHz.
 
 Power

@@ -97,8 +97,13 @@ set scan_enable_buffer sg13g2_buf_4
 # Metal2 and Metal3 lose the most capacity to pin access. TopMetal1 is the
 # only layer that crosses an SRAM row north to south, but its wide wires and
 # vias crowd at the row edges, where full use left shorts that the detailed
-# router could not clear.
-set routing_adjustments {Metal2 0.45 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.15}
+# router could not clear. Metal5 carries the channels' long buses and the
+# TopMetal1 vias' landings: with a tenth of it kept free, 92 shorts and
+# spacing faults on TopMetal1 and Metal5 stayed at the edges of rows H0 and
+# D0; with 15% the first call of the detailed router left none. TopMetal1 at
+# 15% and at 30% gave the same global route, since its straps already take
+# more than that.
+set routing_adjustments {Metal2 0.45 Metal3 0.25 Metal4 0.1 Metal5 0.15 TopMetal1 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set route_calls 3
