@@ -171,7 +171,7 @@ SIGNOFF_STEPS := lane-final demod-final signoff-lane signoff-demod scan-shift re
   flat-timing clock-check rules-report signoff-floorplan
 SIGNOFF_SETTINGS = SCAN_STAGE=$(FINAL_STAGE) RESET_XCHECK_NETLISTS="$(LANE)/$(FINAL_STAGE).v $(DEMOD)/$(FINAL_STAGE).v"
 SIGNOFF_RESULTS = grep -E '^(SIGNOFF [A-Z]+|[a-z ]+: (PASS|FAIL|NOT JUDGED)|chain .*FAIL|scan shift|reset xcheck|[0-9]+ floorplan faults|floorplan of)'
-FLOORPLAN_CHECK_STAGE ?= 5_place
+FLOORPLAN_CHECK_STAGE ?= $(FINAL_STAGE)
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
@@ -201,7 +201,9 @@ signoff-demod:
 	signoff run signoff/demod.toml $(SIGNOFF_RUN_ARGS) > $(SIGNOFF_LOGS)/signoff_demod_run.log 2>&1; status=$$?; \
 	  tail -1 $(SIGNOFF_LOGS)/signoff_demod_run.log; exit $$status
 
-# Utilization and channel widths are judged on the placed layouts.
+# Utilization and channel widths are judged on the final layouts. The rows
+# are sized for the utilization after the clock tree and repair, so the
+# placed top lies below it (48.9% against 53% in the top's placed layout).
 signoff-floorplan:
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
