@@ -79,9 +79,12 @@ set routed_setup_margins {eq_lane 0.0 nutria_demod 0.4}
 
 # CLOCK TREE
 # The tree's own skew is bounded well inside the plan's 0.7 ns, because the
-# builder otherwise spends skew on timing and routing adds to it.
+# builder otherwise spends skew on timing and routing adds to it. With a
+# bound of 0.25 ns, routing and the vias' resistance spread the top's
+# registers over 0.66 ns, and flat over the lanes the skew was 0.743 ns at
+# the slow corner; with 0.12 ns it was 0.430 ns, for 0.6 ns more insertion.
 set clock_trunk_layers Metal4-Metal5
-set clock_max_skew 0.25
+set clock_max_skew 0.12
 set clock_cluster_size 8
 set macro_clock_lead 0.9
 set macro_clock_buffer sg13g2_buf_16
