@@ -54,7 +54,7 @@ first three exhaustively (doc/plan/memory.rst).
      - ``A_DIN`` needs 1.03 ns of hold at the slow corner, a register gives 0.35 ns, so about 900 SRAM pins miss by up to 0.72 ns.
      - serious
      - SRAM clock pins are scheduled about 0.9 ns early, which also helps the read path. Retiming latches are the fallback.
-     - Routed timing at every corner in ``demod-route-2`` (hold +0.049 ns at worst, no hold buffers on the SRAM inputs), and the clock check of scripts/flat_timing: SRAM clock pins 1.09 ns ahead of the bank registers at the slow corner
+     - Whole sign-off of the routed top in ``demod-route-3`` at every corner (hold +0.060 ns at worst; two of 4,960 SRAM input pins behind a hold buffer), and the clock check of scripts/flat_timing on sign-off's extraction: SRAM clock pins 1.61 ns ahead of the bank registers at the slow corner, where 0.9 ns was scheduled, because the tighter registers' tree of that run came 0.6 ns later
    * - R7
      - Bank registers, SRAM tie-offs, crossbar, write muxes, skid and scan overhead reach about 5,900 cells before the pilot datapaths, against 14,000 for the top.
      - minor
@@ -64,7 +64,7 @@ first three exhaustively (doc/plan/memory.rst).
      - Column 0 bit 0 to lane 3 is at least 2.44 mm, beyond the 2 mm of the requirements.
      - minor
      - Mux at each lane's x, repeaters in the channels. It closes in one cycle with margin.
-     - Crossbar paths into the lanes: +1.40 ns at placement (``demod-place-1``), and within the +0.244 ns worst setup slack of the routed top (``demod-route-2``)
+     - Crossbar paths into the lanes: +1.40 ns at placement (``demod-place-1``), and within the +0.469 ns worst setup slack of the routed top at sign-off and the +0.204 ns of flat timing over the top and its lanes (``demod-route-3``)
    * - R9
      - At 14 bits a lane of about 22,000 cells makes the outline 1.32:1, at 10 bits 1.64:1.
      - minor

@@ -101,3 +101,53 @@ excluded) and the utilization of the rows left for cells.
      - 0 (router), KLayout stopped before its verdict
      - 57,250 cells, 893,042 um2, 53.8% of the rows of a 3252.48 x 2029.86 um die
      - second_route.rst
+   * - ``demod-grt-trials``
+     - demod
+     - global and detailed route, five settings
+     - not timed
+     - not timed
+     - not timed
+     - not compared
+     - 92, 92, 49, 53 and 0 router violations
+     - as ``demod-route-3``
+     - third_route.rst
+   * - ``demod-route-3a``
+     - demod
+     - make signoff from a clean checkout, whole sign-off FAIL
+     - +0.425 (sign-off)
+     - 0
+     - +0.057
+     - not compared
+     - 0 (router), 1 KLayout marker (M4.b at a lane pin)
+     - 865,210 um2; flat clock skew 0.743 ns
+     - third_route.rst
+   * - ``demod-cts-trials``
+     - demod
+     - clock tree bound and wire settings, through the repair stage
+     - +0.317 (flow, bound 0.12 ns)
+     - 0
+     - +0.046 (flow)
+     - not compared
+     - 0 (router)
+     - flat clock skew 0.430 ns at a bound of 0.12 ns
+     - third_route.rst
+   * - ``lane-route-3``
+     - lane
+     - make signoff from a clean checkout, whole sign-off PASS
+     - +0.937 (sign-off)
+     - 0
+     - +0.116
+     - 0
+     - 0 (router and KLayout)
+     - 227,773 um2, 57.8% of a 741.12 x 529.20 um core
+     - third_route.rst
+   * - ``demod-route-3``
+     - demod
+     - make signoff from a clean checkout, whole sign-off PASS
+     - +0.469 (sign-off), +0.204 flat
+     - 0
+     - +0.060 (sign-off), +0.016 flat
+     - 1,375 before detailed routing
+     - 0 (router and KLayout main rules)
+     - 853,227 um2, 51.3% of the rows of a 3252.48 x 2029.86 um die
+     - third_route.rst
