@@ -151,3 +151,13 @@ excluded) and the utilization of the rows left for cells.
      - 0 (router and KLayout main rules)
      - 853,227 um2, 51.3% of the rows of a 3252.48 x 2029.86 um die
      - third_route.rst
+   * - ``demod-route-4``
+     - demod
+     - SRAM tree delayed to the planned lead, through the repair stage; not kept
+     - +0.779 (flow)
+     - 0
+     - +0.051 (flow)
+     - not compared
+     - 0 (router); a wire 5 nm beside a lane pin, where demod-route-3a broke M4.b
+     - as ``demod-route-3``
+     - third_route.rst

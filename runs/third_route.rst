@@ -209,3 +209,25 @@ With the tighter tree the SRAM clock pins lead their bank registers by
 and the registers' tree is 0.6 ns later. The sign-off slack above holds
 with it. The SRAM tree's delay buffers are placed at the tree stage from
 estimated wires, and were not set again after routing.
+
+SRAM clock lead trial (``demod-route-4``, not kept)
+---------------------------------------------------
+
+The tree stage delays the registers' tree when the SRAM tree alone leads by
+too little; a trial let it also delay the SRAM tree when it leads by too
+much. Four delay buffers ahead of the SRAM tree took the mean lead over the
+bank registers at the tree stage from 1.384 to 0.835 ns. After the repair
+stage the flow read the registers at 2.917 to 3.226 ns and the SRAM pins at
+2.086 to 2.244 ns, 0.91 ns apart on the means, with setup slack +0.779 ns in
+place of +0.318 ns and SRAM input hold +0.051 ns.
+
+Its route left 13 top wires beside narrow lane pins after the second
+routing, among them the one at ``u_lane2/in_h1[23]``, 5 nm to the side as in
+``demod-route-3a``. The lane's own wire there stands a few nanometres beside
+the pin and ends 0.275 um below the pin's top, and the abstract leaves the
+layer's spacing beside a pin open, so the top's router sees neither. A
+patch of the top's wire along the whole pin, tried on that layout, came
+within 0.205 um of the abstract's obstruction beside the pin and broke the
+router's spacing check at 38 places. The trial was not kept, and the lead
+stands in signoff/pending. The mend lies in the lane's abstract or in its
+pins, so that the top's wires cannot land beside them.
