@@ -161,3 +161,13 @@ excluded) and the utilization of the rows left for cells.
      - 0 (router); a wire 5 nm beside a lane pin, where demod-route-3a broke M4.b
      - as ``demod-route-3``
      - third_route.rst
+   * - ``demod-route-5``
+     - demod
+     - pins 0.30 um wide and the SRAM tree delayed, through detailed routing; not kept
+     - not timed
+     - not timed
+     - not timed
+     - not compared
+     - 251 router violations, TopMetal1 and Metal5 at the SRAM row edges
+     - not measured
+     - third_route.rst

@@ -231,3 +231,16 @@ within 0.205 um of the abstract's obstruction beside the pin and broke the
 router's spacing check at 38 places. The trial was not kept, and the lead
 stands in signoff/pending. The mend lies in the lane's abstract or in its
 pins, so that the top's wires cannot land beside them.
+
+Wider pins with the SRAM clock lead (``demod-route-5``, not kept)
+-----------------------------------------------------------------
+
+A second trial drew the pins placed along the block edges 0.30 um wide in
+place of the layer's least width of 0.20 um, so that the lane's via
+enclosures (0.21 um) and a top wire a few nanometres off centre would both
+lie within the pin, together with the SRAM tree delay of ``demod-route-4``.
+The lane routed clean. The top's tree stage met a lead of 0.839 ns with one
+delay buffer, but its detailed route ended with 251 violations (135 shorts
+and 60 spacing faults on TopMetal1, 41 on Metal5), at the edges of rows H0
+and D0 in channel A, where the crowding of ``demod-grt-trials`` had been.
+The trial was not kept.
