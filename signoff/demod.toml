@@ -18,8 +18,9 @@ report = "build/signoff/lane/report.json"
 
 # RULE DECKS
 # The top's DRC runs the kit's main rules, as sign-off's release does for a
-# design of over 10,000 cells; its extra rules run on one core for over an
-# hour on this die. The lane's runs take both.
+# design of over 10,000 cells. Its extra rules run on one core, and a whole
+# run with them was stopped after 30 minutes in DRC without a verdict. The
+# lane's runs take both.
 [decks]
 extra_rules = false
 
