@@ -54,3 +54,7 @@ output_ns = [0.0, 9.0]
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 256
+
+[[goal]]
+figure = "die_area_um2"
+max = 6550000
