@@ -194,7 +194,7 @@ registered at the pins at the end of cycle t and written at the end of cycle
 t+1.
 
 Read sequencer, crossbar and LLR stage (``read_seq``, ``read_xbar``, ``llr_out``)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``read_seq`` grants every ``pp_req`` and otherwise issues the next data beat
 of the half being read when ``llr_out`` has a free place for every beat in
@@ -249,6 +249,8 @@ Equalizer lane (``eq_lane``)
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 1, 1, 8, 8
      - scan
+
+.. include:: plan/size.rst
 
 .. include:: plan/floorplan.rst
 
