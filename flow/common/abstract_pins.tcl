@@ -125,6 +125,52 @@ foreach line $lines {
   incr index
 }
 
+# Same-net metal beside a pin
+# A via or wire of the pin's own net may stand out a few nanometres beside
+# the pin, into the gap left open above. Those parts join the pin's port,
+# so that the top's router sees the metal that the rule decks see and does
+# not land a wire a few nanometres off it.
+source flow/common/wire_boxes.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set widened 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![dict exists $port_end [$bterm getName]]} {
+    continue
+  }
+  set wires [wire_boxes $net]
+  foreach bpin [$bterm getBPins] {
+    foreach pin_box [$bpin getBoxes] {
+      set layer [$pin_box getTechLayer]
+      set gap [expr {round([dict get $layer_spacing [$layer getName]] * $dbu)}]
+      lassign [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]] px1 py1 px2 py2
+      if {$px2 - $px1 < $py2 - $py1} {
+        lassign [list [expr {$px1 - $gap}] $py1 [expr {$px2 + $gap}] $py2] gx1 gy1 gx2 gy2
+      } else {
+        lassign [list $px1 [expr {$py1 - $gap}] $px2 [expr {$py2 + $gap}]] gx1 gy1 gx2 gy2
+      }
+      foreach wire $wires {
+        lassign $wire wire_layer x1 y1 x2 y2
+        if {$wire_layer ne $layer} {
+          continue
+        }
+        set x1 [expr {max($x1, $gx1)}]
+        set y1 [expr {max($y1, $gy1)}]
+        set x2 [expr {min($x2, $gx2)}]
+        set y2 [expr {min($y2, $gy2)}]
+        if {$x1 >= $x2 || $y1 >= $y2 || ($x1 >= $px1 && $y1 >= $py1 && $x2 <= $px2 && $y2 <= $py2)} {
+          continue
+        }
+        set rect [box {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {double($value) / $dbu}}]]
+        dict lappend moved [dict get $port_end [$bterm getName]] "      LAYER [$layer getName] ;" "        RECT  $rect ;"
+        incr widened
+      }
+    }
+  }
+}
+puts "abstract: $widened shapes of a pin's own net beside the pin added to its port"
+
 set file [open $lef_file w]
 set index 0
 foreach line $lines {

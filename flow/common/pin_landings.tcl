@@ -20,20 +20,27 @@ proc misaligned_block_pin_nets {} {
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || $net in $nets} {
         continue
       }
-      set pin [$iterm getBBox]
-      lassign [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]] px0 py0 px1 py1
-      set layers {}
-      foreach mpin [[$iterm getMTerm] getMPins] {
-        foreach shape [$mpin getGeometry] {
-          lappend layers [$shape getTechLayer]
-        }
+      # The first shape of the pin is the pin itself; later ones may be the
+      # block's own metal beside it. The pin's width runs across its shorter
+      # side, and narrow pins lie on blocks that stand unturned (R0).
+      set first [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+      set layer [$first getTechLayer]
+      set across_x [expr {[$first xMax] - [$first xMin] <= [$first yMax] - [$first yMin]}]
+      set width [expr {$across_x ? [$first xMax] - [$first xMin] : [$first yMax] - [$first yMin]}]
+      if {$width > [$layer getWidth]} {
+        continue
       }
-      # The pin's width runs across its shorter side.
-      set across_x [expr {$px1 - $px0 <= $py1 - $py0}]
-      set width [expr {$across_x ? $px1 - $px0 : $py1 - $py0}]
+      if {[$inst getOrient] ne "R0"} {
+        error "block pin landings: [$inst getName] is not placed R0"
+      }
+      lassign [$inst getLocation] origin_x origin_y
+      set px0 [expr {$origin_x + [$first xMin]}]
+      set py0 [expr {$origin_y + [$first yMin]}]
+      set px1 [expr {$origin_x + [$first xMax]}]
+      set py1 [expr {$origin_y + [$first yMax]}]
       foreach box [wire_boxes $net] {
-        lassign $box layer x0 y0 x1 y1
-        if {$layer ni $layers || $width > [$layer getWidth] || $x1 <= $px0 || $x0 >= $px1 || $y1 <= $py0 || $y0 >= $py1} {
+        lassign $box wire_layer x0 y0 x1 y1
+        if {$wire_layer ne $layer || $x1 <= $px0 || $x0 >= $px1 || $y1 <= $py0 || $y0 >= $py1} {
           continue
         }
         if {$across_x} {

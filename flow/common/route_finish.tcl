@@ -4,22 +4,12 @@
 # router violations stops the stage.
 
 # BLOCK PIN LANDINGS
-# Nets whose wire stands beside a narrow block pin are routed once more from
-# their guides, which put most of them on the pin. Those left are listed;
-# the rule decks judge whether their step breaks a spacing rule.
+# Wires that stand beside a narrow block pin are listed, for the rule decks
+# to judge. The block's abstract shows its own metal beside each pin, so the
+# router should leave none.
 if {$violations == 0} {
   source flow/common/pin_landings.tcl
-  set landings [misaligned_block_pin_nets]
-  if {[llength $landings] > 0} {
-    puts "block pin landings: [llength $landings] nets routed again"
-    foreach net $landings {
-      odb::dbWire_destroy [$net getWire]
-    }
-    detailed_route -output_drc $drc_report -verbose 1
-    check_routes $drc_report
-    set violations [router_violations $drc_report]
-    puts "block pin landings: [llength [misaligned_block_pin_nets]] nets left beside their pins"
-  }
+  puts "block pin landings: [llength [misaligned_block_pin_nets]] nets beside their pins"
 }
 
 # FILL
