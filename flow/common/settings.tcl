@@ -51,19 +51,21 @@ set clock_pin_layer Metal5                 ;# top clock pins, where the trunk st
 set strap_pin_clearance 0.8                ;# from a lane pin to a Metal4 strap
 
 # POWER GRID
+# Strap pitches follow from each level's share of the IR drop limit and the
+# SRAMs' supply pins, as the plan derives them.
 set rail_width 0.44
 set metal4_strap_width 1.60
-set metal4_strap_pitch 50.40
+set metal4_strap_pitch 100.80
 set metal5_strap_pitch [expr {30 * $reserved_period}]
 
 # The top's cell areas are narrow bands between macros, and every band must
 # hold a strap of each net on both Metal4 and Metal5, or its rails float.
 set top_metal4_strap_width 1.20
 set top_metal4_strap_pitch 25.20
-set top_metal5_strap_pitch [expr {12 * $reserved_period}]
+set top_metal5_strap_pitch [expr {24 * $reserved_period}]
 set top_metal5_vdd_offset [expr {$metal5_strap_centre + $reserved_period}]
 set topmetal1_strap_width 2.20
-set topmetal1_strap_pitch 75.60
+set topmetal1_strap_pitch 151.20
 
 # PLACEMENT
 set placement_density 0.65
