@@ -33,9 +33,10 @@ set top_utilization 0.53
 set sram_gap 95.0                          ;# between SRAMs of a row, for crossings
 
 # Placement, the clock tree and repair add this share to the cell area that
-# the floorplan measures, so rows are sized for the target after them.
+# the floorplan measures, so rows are sized for the target after them. The
+# top's final layout in demod-route-3 held 18.3% more than its floorplan.
 set lane_growth 0.06
-set top_growth 0.21
+set top_growth 0.18
 
 # A channel of whole sites keeps every pair of lanes equally far apart
 # once their origins snap to the site grid.
