@@ -22,9 +22,28 @@ set_routing_layers -signal $signal_layers
 # PINS
 # Antenna 0 and the outputs face the south, toward channel A and the LLR stage.
 # Antenna 1 comes from the north. Clock, reset and scan join the south group.
+# The south buses are interleaved bit by bit over the whole edge, as the two
+# north buses fill theirs. In contiguous groups the 64 antenna 0 inputs took
+# a third of the edge, and the top's wires to them crossed row D0 on the
+# TopMetal1 tracks of that third alone, which overflowed.
 source flow/common/pins.tcl
+set interleaved {}
+set buses {in_sigma2 in_y0 in_h0 out_llr}
+set bus_widths [lmap bus $buses {llength [bus_ports $bus]}]
+for {set bit 0} {$bit < [tcl::mathfunc::max {*}$bus_widths]} {incr bit} {
+  foreach bus $buses bus_width $bus_widths {
+    if {$bit < $bus_width} {
+      lappend interleaved [lindex [bus_ports $bus] $bit]
+    }
+  }
+}
+set middle [expr {[llength $interleaved] / 2}]
 set south {}
-foreach bus {scan_in scan_en test_mode rst_n in_valid in_mod in_sigma2 in_y0 clk in_h0 out_valid out_llr scan_out} {
+foreach bus {scan_in scan_en test_mode rst_n in_valid in_mod} {
+  lappend south {*}[bus_ports $bus]
+}
+lappend south {*}[lrange $interleaved 0 [expr {$middle - 1}]] {*}[bus_ports clk] {*}[lrange $interleaved $middle end]
+foreach bus {out_valid scan_out} {
   lappend south {*}[bus_ports $bus]
 }
 set north {}
