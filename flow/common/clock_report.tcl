@@ -69,30 +69,41 @@ proc report_clock_arrivals {} {
       }
     }
   }
-  report_sram_hold
+  report_sram_margins
 }
 
-# Worst hold slack over the SRAM inputs, which the clock schedule must keep
-# above the hold margin without hold buffers.
-proc report_sram_hold {} {
-  set worst ""
-  set count 0
+# Worst slacks at the SRAMs by corner: setup and hold at their inputs, which
+# the clock schedule must keep without hold buffers, and the read paths
+# from their clock pins to the bank registers.
+proc worst_slack_at {side corner args} {
+  with_output_to_variable text [list report_checks -path_delay $side -scene $corner {*}$args -format end -group_path_count 1]
+  if {![regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> slack]} {
+    error "no $side path at the SRAMs in the $corner corner"
+  }
+  return $slack
+}
+
+proc report_sram_margins {} {
+  set inputs {}
+  set clocks {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
       continue
     }
     foreach pin [get_pins -quiet -filter "direction == input" [$inst getName]/*] {
-      set slack [get_property $pin slack_min]
-      if {[string match *CLK [get_name $pin]] || $slack eq ""} {
-        continue
-      }
-      incr count
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
+      if {[string match *CLK [get_name $pin]]} {
+        lappend clocks $pin
+      } elseif {[get_property $pin slack_min] ne ""} {
+        lappend inputs $pin
       }
     }
   }
-  if {$count > 0} {
-    puts [format "SRAM inputs: worst hold slack %.3f ns over %d pins" $worst $count]
+  if {[llength $inputs] == 0} {
+    return
+  }
+  foreach corner {slow fast} {
+    puts [format "SRAM margins %s: input setup %.3f ns, input hold %.3f ns, read %.3f ns over %d inputs" $corner \
+      [worst_slack_at max $corner -to $inputs] [worst_slack_at min $corner -to $inputs] \
+      [worst_slack_at max $corner -from $clocks] [llength $inputs]]
   }
 }

@@ -22,6 +22,28 @@ set eco_hold_margin 0.05
 set eco_limit_margin 20
 remove_fillers
 source flow/common/via_resistance.tcl
+
+# SRAM CLOCK LEAD ON ROUTED WIRES
+# The tree stage set the lead from estimated wires. It is measured again on
+# the extracted wires, and where it has moved off the schedule a buffer goes
+# in ahead of one tree, its nets are routed and the lead is measured again.
+source flow/common/sram_clock_balance.tcl
+set bank_clocks [sram_bank_clocks]
+source flow/common/parasitics.tcl
+for {set pass 0} {$pass < 4} {incr pass} {
+  set lead [mean_lead $bank_clocks]
+  puts [format "SRAM clock: routed mean lead %.3f ns against %.3f ns scheduled" $lead $macro_clock_lead]
+  if {abs($lead - $macro_clock_lead) <= $sram_clock_lead_tolerance} {
+    break
+  }
+  global_route -start_incremental
+  delay_clock_side [expr {$lead > $macro_clock_lead ? "sram" : "registers"}]
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -verbose 1
+  source flow/common/parasitics.tcl
+}
+
 define_process_corner -ext_model_index 0 X
 repair_on_extraction $eco_setup_margin $eco_hold_margin $::env(EXTRACTION_RULES) $eco_limit_margin $drc_report
 

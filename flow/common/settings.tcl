@@ -89,12 +89,15 @@ set routed_setup_margins {eq_lane 0.0 nutria_demod 0.4}
 set clock_trunk_layers Metal4-Metal5
 set clock_max_skew 0.12
 set clock_cluster_size 8
-set macro_clock_lead 0.9
+# The SRAMs lead their bank registers by 1.6 ns at the slow corner, which
+# keeps SRAM input hold at the fast corner without hold buffers and leaves
+# the read paths about 1 ns (the plan derives it with its timing budgets).
+set macro_clock_lead 1.6
+set sram_clock_lead_tolerance 0.1
 set macro_clock_buffer sg13g2_buf_16
 set sram_clock_max_skew 0.1
 set sram_clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
-set sram_clock_delay_buffer sg13g2_buf_4
-set sram_clock_delay_step 0.1
+set sram_clock_delay_buffer sg13g2_buf_4              ;# about 0.14 ns at the slow corner
 set hold_margin 0.1
 set scan_enable_fanout 8
 set scan_enable_buffer sg13g2_buf_4
