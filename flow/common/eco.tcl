@@ -1,4 +1,5 @@
 set clock_tree_built 1
+set routed_spef $::env(BUILD_DIR)/$::env(FROM_STAGE).spef
 source flow/common/load.tcl
 source flow/common/padding.tcl
 source flow/common/clock_report.tcl

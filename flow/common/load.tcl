@@ -26,6 +26,15 @@ if {[info exists load_netlist]} {
 } else {
   read_db $build/$::env(FROM_STAGE).odb
 }
+# A stage that starts from routed wires reads their extraction ahead of the
+# constraints, so that the port delays refer to the register nearest the
+# mean of the real clock arrivals, as at sign-off. Read before any wires,
+# they referred to a register 0.04 ns late at the fast corner, which hid as
+# much of the hold margin at the FFT inputs.
+if {[info exists routed_spef]} {
+  read_spef -corner slow $routed_spef
+  read_spef -corner fast $routed_spef
+}
 read_sdc $::env(SDC)
 if {[info exists clock_tree_built]} {
   set_propagated_clock [all_clocks]
