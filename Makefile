@@ -237,7 +237,7 @@ demod-final: $(DEMOD)/nutria_demod.gds $(DEMOD)/9_final.signoff.def
 # PICTURES
 # Sixteen colours keep each picture small enough to commit.
 PICTURE_STAGE ?= 9_final
-pictures: runs/lane.png runs/demod.png
+pictures: runs/lane.png runs/demod.png runs/floorplan.png
 runs/lane.png: $(LANE)/$(PICTURE_STAGE).odb
 	env QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(SC_LEF)" DEF=$(LANE)/$(PICTURE_STAGE).def IMAGE=$@ \
 	  openroad -no_init -exit $(FLOW)/common/picture.tcl > $(LANE)/picture.log 2>&1 || { tail -20 $(LANE)/picture.log; exit 1; }
@@ -246,6 +246,11 @@ runs/demod.png: $(DEMOD)/$(PICTURE_STAGE).odb
 	env QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(SC_LEF) $(SRAM) $(LANE)/eq_lane.lef" DEF=$(DEMOD)/$(PICTURE_STAGE).def IMAGE=$@ \
 	  openroad -no_init -exit $(FLOW)/common/picture.tcl > $(DEMOD)/picture.log 2>&1 || { tail -20 $(DEMOD)/picture.log; exit 1; }
 	convert $@ -colors 16 PNG8:$@
+runs/floorplan.png: $(DEMOD)/$(PICTURE_STAGE).odb
+	env QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(SC_LEF) $(SRAM) $(LANE)/eq_lane.lef" DEF=$(DEMOD)/$(PICTURE_STAGE).def IMAGE=$@ \
+	  openroad -threads $(THREADS) -gui -no_init -exit $(FLOW)/common/floorplan_picture.tcl > $(DEMOD)/floorplan_picture.log 2>&1 \
+	  || { tail -20 $(DEMOD)/floorplan_picture.log; exit 1; }
+	convert $@ -resize 800x -colors 16 PNG8:$@
 
 FORCE:
 
