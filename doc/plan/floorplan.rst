@@ -104,14 +104,27 @@ setup uncertainty of 0.25 ns, so a core cycle leaves 8.445 ns.
 
 - SRAM read. Read data arrive 6.62 ns after the macro clock. With the output
   register beside the pins (setup about 0.1 ns) and 5% derate on the access
-  (0.33 ns), about 1.3 ns is left for clock skew and wire. The macro clocks
-  are scheduled 0.9 ns ahead of the bank registers, which returns 0.9 ns to
-  this path.
+  (0.33 ns), about 1.3 ns is left for clock skew and wire before the macro
+  clock's lead over the bank registers, which adds to it.
 - SRAM input hold. ``A_DIN`` needs 1.03 ns of hold with a sharp clock, and
   a register gives 0.35 ns clock-to-output, so a common clock misses by
-  0.68 ns on some 900 pins. The 0.9 ns early macro clock turns this into
-  0.22 ns of slack before uncertainty. Retiming latches on the SRAM inputs
-  are the fallback, hold buffers on 900 pins are not the plan.
+  0.68 ns on some 900 pins. An early macro clock turns this into slack.
+  Retiming latches on the SRAM inputs are the fallback, hold buffers on 900
+  pins are not the plan.
+- SRAM clock lead. The lead adds to the read paths and to input hold and
+  takes from input setup. On the routed top of ``demod-route-3``, at a lead
+  of 1.52 ns on the flow's extraction, the worst slacks were 0.97 ns on the
+  read paths, 2.55 ns for input setup and 0.47 ns for input hold at the
+  slow corner, and 0.17 ns for input hold at the fast corner, where the
+  lead is about 0.45 of the slow one. Input hold at the fast corner then
+  bounds the lead from below at 1.37 ns for the 0.1 ns hold margin of the
+  repairs, and input setup from above at 3.6 ns for 0.5 ns of slack. We
+  schedule 1.6 ns, within 0.1 ns, which leaves the fast corner's input
+  hold 0.1 ns over the margin and the read paths about 1 ns. A longer lead
+  would need delay ahead of the registers' whole tree, and each nanosecond
+  of it comes off the insertion delay budget of 5.1 ns. The plan's first
+  figure, 0.9 ns, met slow-corner hold alone and would have left the read
+  paths 0.35 ns and fast-corner input hold short.
 - Crossbar hop. The bank output register drives a four-way mux placed at the
   lane's x and the lane input register. The longest hop, column 0 to lane 3,
   is about 2.5 mm with repeaters, some 3.1 ns, in one cycle.
@@ -132,7 +145,11 @@ Clocking
 leaves and must keep the insertion delay within 5.1 ns and the skew within
 0.7 ns over every register, counted flat across the lanes. The top's tree
 balances against the lanes' own insertion delay, and taps the SRAM clock
-pins from an earlier point to give them their 0.9 ns lead. Neither tree
+pins from an earlier point to give them their 1.6 ns lead. The lead is
+built at the tree stage on estimated wires, with delay buffers ahead of
+whichever tree is early, and measured again on the extracted wires of the
+routed top, where a buffer goes in ahead of one tree while it is more than
+0.1 ns off. Neither tree
 takes the builder's non-default rule of doubled spacing: with every fourth
 Metal5 track reserved, that rule leaves one Metal5 track in four to a trunk,
 which then runs on Metal4 against its direction and dips to Metal3 under the
@@ -146,3 +163,90 @@ TopMetal1 straps carry the top grid and its pins. Thin Metal5 straps cross
 the SRAMs' Metal4 supply pins and form each lane's grid and pins, joined
 from TopMetal1. The static IR drop limit of 2.5% per rail is shared out as
 1.5% at the top and 1.0% in a lane, because the two drops add.
+
+We size the straps from these shares. Static analysis sees neither the
+switching current, which a grid without decap cells takes in peaks of two
+to three times the mean, nor the current density limits, so we hold each
+level's static drop to a third of its share: 0.5% (6 mV) at the top and
+0.33% (4 mV) in a lane. Sign-off feeds the top from its TopMetal1 straps,
+where the chip's TopMetal2 lands, and a lane from its Metal5 pins.
+
+The drop along a strap is small at these currents. A strap fed from both
+ends at a pitch ``L``, with sheet resistance ``R``, width ``w`` and a
+current ``i`` per um of its length, drops ``i R L^2 / 8w`` at its middle.
+The top's cells draw 77.5 mW and each SRAM 4.1 mW (sign-off's power
+analysis of ``demod-route-3``), about 39 nA per um2 of the top's rows. A
+Metal5 strap of 0.9 um at a pitch of 40.32 um between TopMetal1 straps
+151.2 um apart then drops 0.5 mV, and the Metal4 and Metal1 runs below it
+less. Most of the drop is in the via stacks, 20 ohm a cut from Metal1 to
+Metal5 and 4 ohm a cut to TopMetal1, whose current grows with the area
+that each stack serves. The grid of ``demod-route-3`` (Metal5 at 20.16 um,
+TopMetal1 at 75.6 um) dropped 0.18% at worst, beside the clock root
+buffers at the west edge. Doubling both pitches doubles the current in
+each Metal5 stack and quadruples it in each TopVia1 array, while the stacks
+below Metal4, which carry most of the drop near that buffer, stay as they
+are. Sign-off's analysis of the new grid (``demod-route-6b``) reads 0.17%
+on VDD and 0.24% on VSS, again beside the clock root.
+
+The SRAMs set a bound of their own. Each Metal4 supply pin must be crossed
+by a Metal5 strap of its net, and the shortest, ``VDD!`` of the periphery,
+is 47.0 um long, so the Metal5 pitch of a net stays below 47 um. Current density holds with margin: the largest currents
+in the new grid are 0.11 mA in a stack below Metal5 and 0.35 mA in a
+TopVia1 array, against 0.4 mA and 1.4 mA a cut in the technology LEF.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Width (um)
+     - Pitch of a net (um)
+     - Use
+   * - top
+     - Metal1
+     - 0.44
+     - 3.78
+     - rails
+   * - top
+     - Metal4
+     - 1.20
+     - 25.2
+     - straps across the rows
+   * - top
+     - Metal5
+     - 0.90
+     - 40.32 (24 reserved-track periods)
+     - straps across the rows and over the SRAMs' supply pins
+   * - top
+     - TopMetal1
+     - 2.20
+     - 151.2
+     - straps and the top's supply pins
+   * - lane
+     - Metal1
+     - 0.44
+     - 3.78
+     - rails
+   * - lane
+     - Metal4
+     - 1.60
+     - 100.8
+     - straps
+   * - lane
+     - Metal5
+     - 0.90
+     - 50.4
+     - straps and the lane's supply pins
+
+In a lane the same reasoning gives a Metal4 pitch of 100.8 um, which
+drops 0.13% on VDD and 0.12% on VSS (``lane-route-4b``). Its Metal5
+straps stay at 50.4 um, because they are the lane's pins and each must
+meet the top's TopMetal1 straps several times. The drop from a TopMetal1
+join along a lane's Metal5 strap falls between the two runs of sign-off,
+since each feeds its level from its own pins. By the formula above it is
+about 0.5 mV (0.04%) for a lane's 13.8 mW, within what the two shares
+leave.
+
+Halving the straps gives back a sixth of the Metal5 tracks that the grid
+held between the reserved tracks, and half of the TopMetal1 tracks under
+straps, where channel A and the SRAM row edges had the least room.
