@@ -51,12 +51,12 @@ REPORT_TCL := $(FLOW)/common/padding.tcl $(FLOW)/common/report.tcl
 CTS_TCL := $(addprefix $(FLOW)/common/,cts.tcl clock_report.tcl sram_clock_detach.tcl sram_clock_attach.tcl sram_clock_balance.tcl \
   scan_enable.tcl scan_enable_tree.tcl scan_enable_split.tcl) $(PNR_SETTINGS)
 PLACE_TCL := $(addprefix $(FLOW)/common/,place.tcl port_buffers.tcl port_diodes.tcl data_inputs.tcl) $(FLOW)/scan_stitch.tcl
-GRT_TCL := $(FLOW)/common/grt.tcl $(FLOW)/common/clock_layers.tcl $(FLOW)/common/clock_report.tcl $(REPORT_TCL)
+GRT_TCL := $(addprefix $(FLOW)/common/,grt.tcl clock_layers.tcl clock_report.tcl scan_enable_split.tcl scan_enable_tree.tcl) $(REPORT_TCL)
 # The route and repair stages end in the same finishing script.
 FINISH_TCL := $(addprefix $(FLOW)/common/,route_finish.tcl pin_landings.tcl wire_boxes.tcl violations.tcl \
   clock_report.tcl clock_layers.tcl parasitics.tcl) $(REPORT_TCL)
 ROUTE_TCL := $(FLOW)/common/route.tcl $(FINISH_TCL)
-ECO_TCL := $(addprefix $(FLOW)/common/,eco.tcl via_resistance.tcl sram_clock_balance.tcl) $(FINISH_TCL) $(PNR_SETTINGS)
+ECO_TCL := $(addprefix $(FLOW)/common/,eco.tcl via_resistance.tcl sram_clock_balance.tcl scan_enable_split.tcl scan_enable_tree.tcl) $(FINISH_TCL) $(PNR_SETTINGS)
 FINAL_TCL := $(FLOW)/common/final.tcl $(FLOW)/common/gds_merge.py
 
 # LATER STAGES

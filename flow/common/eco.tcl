@@ -63,8 +63,11 @@ detailed_route -output_drc $drc_report -verbose 1
 # Nets that the route or the repair left over the antenna ratio get diodes or
 # bridges, and the changed nets are routed again.
 if {[check_antennas] > 0} {
+  global_route -start_incremental
   repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  source flow/common/scan_enable_split.tcl
   detailed_placement
+  global_route -end_incremental
   detailed_route -output_drc $drc_report -verbose 1
 }
 check_routes $drc_report

@@ -30,6 +30,7 @@ global_route -end_incremental
 # ANTENNAS
 global_route -start_incremental
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
+source flow/common/scan_enable_split.tcl
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -1,6 +1,7 @@
 # SCAN ENABLE FANOUT
 # Repairs leave scan_en's nets as they are, because the functional
-# constraints hold it constant. A net of its tree with more loads than the
+# constraints hold it constant, but a diode of the antenna repair is one
+# more load on a net. A net of its tree with more loads than the
 # limit gets buffers, each taking a group of neighbouring loads, until the
 # limit is kept.
 source flow/common/scan_enable_tree.tcl
