@@ -22,7 +22,7 @@ TopMetal1. Metal5 is horizontal (pitch 0.42 um) and TopMetal1 vertical
      - 219.77
    * - channel A
      - antenna 0: bank registers of D0 and H0, write muxes, pilot datapath, crossbar half; ``perm_unit``
-     - from the cell area
+     - from the cell area, 30.24 um over the mean of the two channels
    * - row D0
      - ``D[0][0..3]``, pins south
      - 219.77
@@ -34,7 +34,7 @@ TopMetal1. Metal5 is horizontal (pitch 0.42 um) and TopMetal1 vertical
      - 219.77
    * - channel B
      - antenna 1, mirror image of channel A
-     - as channel A
+     - channel A's height less 60.48 um
    * - row H1
      - ``H[1][0..3]``, pins south
      - 219.77

@@ -42,6 +42,7 @@ set top_growth 0.18
 # once their origins snap to the site grid.
 set lane_channel [expr {floor(40.0 / $site_width) * $site_width}]
 set south_strip 100.0
+set channel_a_extra [expr {2 * $block_step_y}]   ;# whole block steps, so the die keeps its height
 set lane_gap 20.0                          ;# between the lane row and rows D0 and D1, halos only
 set top_end_margin 40.0                    ;# west and east of the outer lanes
 set top_core_space_x [expr {21 * $site_width}]

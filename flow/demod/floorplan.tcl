@@ -37,9 +37,11 @@ set sram_height [expr {double([lindex $sram_size 1]) / $dbu}]
 # From south to north: the south strip, H0, channel A, D0, the lane row, D1,
 # channel B, H1. Rows are kept out of the SRAM gaps and lane channels, which
 # carry the crossings, and the end margins are wide enough for a strap of
-# each net. Both channels take the same height, set so that the rows hold
-# the cells at the top's utilization: each pass measures the rows and
-# corrects the channel height by what is missing.
+# each net. The channels share a height set so that the rows hold the
+# cells at the top's utilization: each pass measures the rows and corrects
+# the height by what is missing. Channel A takes channel_a_extra of channel
+# B's height, because it also carries the write data to all four columns
+# and the LLRs on their way east, besides its half of the crossbar.
 set column_pitch [expr {$lane_width + $lane_channel}]
 set least_pitch [expr {$sram_width + 2 * $macro_halo}]
 if {$column_pitch < $least_pitch} {
@@ -77,12 +79,14 @@ proc place_fixed {inst x y orientation} {
 # takes up what the step leaves over. Returns the row area in um2.
 proc build_floorplan {channel} {
   upvar #0 y_h0 y_h0 y_d0 y_d0 y_lanes y_lanes y_d1 y_d1 y_h1 y_h1 core core die_height die_height
-  set low [expr {$::top_core_space_y + $::south_strip + 2 * $::sram_height + $channel + $::lane_gap}]
+  set channel_a [expr {$channel + $::channel_a_extra}]
+  set channel_b [expr {$channel - $::channel_a_extra}]
+  set low [expr {$::top_core_space_y + $::south_strip + 2 * $::sram_height + $channel_a + $::lane_gap}]
   set y_lanes [step_up $low $::block_step_y]
   set y_d0 [step_down [expr {$y_lanes - $::lane_gap - $::sram_height}] $::reserved_period]
-  set y_h0 [step_down [expr {$y_d0 - $channel - $::sram_height}] $::reserved_period]
+  set y_h0 [step_down [expr {$y_d0 - $channel_a - $::sram_height}] $::reserved_period]
   set y_d1 [step_up [expr {$y_lanes + $::lane_height + $::lane_gap}] $::reserved_period]
-  set y_h1 [step_up [expr {$y_d1 + $::sram_height + $channel}] $::reserved_period]
+  set y_h1 [step_up [expr {$y_d1 + $::sram_height + $channel_b}] $::reserved_period]
   set core_top [expr {$::top_core_space_y + [step_up [expr {$y_h1 + $::sram_height + $::macro_halo - $::top_core_space_y}] $::row_height]}]
   set die_height [expr {$core_top + $::top_core_space_y}]
   set core [list $::top_core_space_x $::top_core_space_y [expr {$::top_core_space_x + $::core_width}] $core_top]
@@ -136,8 +140,8 @@ if {[llength [lsort -unique $channels]] != 1 || [lindex $channels 0] > 40.0} {
   error "lane channels $channels um are unequal or wider than 40 um"
 }
 
-puts [format "outline: die %.2f x %.2f um, channels %.2f um, lane row at %.2f um, end margins %.2f um" \
-  $die_width $die_height $channel $y_lanes $end_margin]
+puts [format "outline: die %.2f x %.2f um, channels A %.2f and B %.2f um, lane row at %.2f um, end margins %.2f um" \
+  $die_width $die_height [expr {$channel + $channel_a_extra}] [expr {$channel - $channel_a_extra}] $y_lanes $end_margin]
 puts [format "outline: row area %.0f um2, utilization %.1f%%" $row_area [expr {100.0 * $cell_area / $row_area}]]
 
 # PINS
