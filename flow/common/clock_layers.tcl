@@ -49,3 +49,34 @@ while {[llength $clock_nets_pending] > 0} {
 }
 keep_nets_on_layers $clock_trunk_layers $trunk_nets
 puts "clock trunks: [llength $trunk_nets] nets on $clock_trunk_layers"
+
+# Trunk nets with a shape on Metal1 to Metal3 that lies farther than a stub
+# from every pin of the net.
+proc nets_with_long_clock_stubs {net_names stub_length} {
+  set block [ord::get_db_block]
+  set stub [expr {round($stub_length * [$block getDbUnitsPerMicron])}]
+  set trunk_level [[[[ord::get_db] getTech] findLayer [lindex [split $::clock_trunk_layers -] 0]] getRoutingLevel]
+  set found {}
+  foreach name $net_names {
+    set net [$block findNet $name]
+    set pins [lmap term [concat [$net getITerms] [$net getBTerms]] {$term getBBox}]
+    foreach box [wire_boxes $net] {
+      lassign $box layer x0 y0 x1 y1
+      if {[$layer getRoutingLevel] >= $trunk_level} {
+        continue
+      }
+      set near 0
+      foreach pin $pins {
+        if {$x0 >= [$pin xMin] - $stub && $y0 >= [$pin yMin] - $stub && $x1 <= [$pin xMax] + $stub && $y1 <= [$pin yMax] + $stub} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
+}

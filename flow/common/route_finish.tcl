@@ -12,6 +12,26 @@ if {$violations == 0} {
   puts "block pin landings: [llength [misaligned_block_pin_nets]] nets beside their pins"
 }
 
+# CLOCK TRUNK STUBS
+# A way into a pin may leave the trunk layers, and the router can reach a
+# tree cell's pin over a Metal3 jog longer than a stub, 2.2 um on one trunk
+# net of demod-route-7, to the next free Metal4 track. Such nets are routed
+# once more, first and alone, which put that one on a track 1.0 um away.
+if {$violations == 0} {
+  source flow/common/wire_boxes.tcl
+  set long_stubs [nets_with_long_clock_stubs $trunk_nets $clock_stub_length]
+  if {[llength $long_stubs] > 0} {
+    puts "clock trunk stubs: [llength $long_stubs] nets routed again"
+    foreach net $long_stubs {
+      odb::dbWire_destroy [$net getWire]
+    }
+    detailed_route -output_drc $drc_report -verbose 1 {*}[route_nets_first $long_stubs]
+    check_routes $drc_report
+    set violations [router_violations $drc_report]
+  }
+  puts "clock trunk stubs: [llength [nets_with_long_clock_stubs $trunk_nets $clock_stub_length]] nets with Metal1 to Metal3 beyond $clock_stub_length um of a pin"
+}
+
 # FILL
 filler_placement $fill_cells
 global_connect

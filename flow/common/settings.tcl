@@ -88,6 +88,7 @@ set routed_setup_margins {eq_lane 0.0 nutria_demod 0.4}
 # registers over 0.66 ns, and flat over the lanes the skew was 0.743 ns at
 # the slow corner; with 0.12 ns it was 0.430 ns, for 0.6 ns more insertion.
 set clock_trunk_layers Metal4-Metal5
+set clock_stub_length 2.0                  ;# um of lower metal allowed beside a trunk net's pin
 set clock_max_skew 0.12
 set clock_cluster_size 8
 # The SRAMs lead their bank registers by 1.6 ns at the slow corner, which
