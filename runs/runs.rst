@@ -171,3 +171,173 @@ excluded) and the utilization of the rows left for cells.
      - 251 router violations, TopMetal1 and Metal5 at the SRAM row edges
      - not measured
      - third_route.rst
+   * - ``demod-grt-6a``
+     - demod
+     - outline goal, derived grid and lane abstract, through global route
+     - +0.390 (flow, global route)
+     - 0
+     - +0.100 (flow)
+     - 803 after the first routes, 1,111 after repair
+     - not routed
+     - 3252.48 x 2007.18 um die
+     - fourth_route.rst
+   * - ``lane-route-4b``
+     - lane
+     - lane pins interleaved, routed, final
+     - +0.593 (flow)
+     - 0
+     - +0.092 (flow)
+     - not compared
+     - 0 (router)
+     - 392,201 um2 core
+     - fourth_route.rst
+   * - ``demod-route-6b``
+     - demod
+     - as 6a with the lane pins interleaved and the SRAM lead scheduled, routed, final, sign-off IR
+     - +0.320 (flow)
+     - 0
+     - +0.103 (flow)
+     - 226 after the first routes, 212 after repair
+     - 19 after the first router call, 0 after the second
+     - 3252.48 x 2007.18 um die
+     - fourth_route.rst
+   * - ``demod-grt-6c``
+     - demod
+     - Metal5 and TopMetal1 over the SRAMs cut by 30%, through global route; not kept
+     - not compared
+     - not compared
+     - not compared
+     - 1,394 after the first routes
+     - not routed
+     - as ``demod-route-6b``
+     - fourth_route.rst
+   * - ``demod-grt-6d``
+     - demod
+     - Metal2 40%, TopMetal1 5% kept free, through global route; not kept
+     - not compared
+     - not compared
+     - not compared
+     - 716 after the first routes
+     - not routed
+     - as ``demod-route-6b``
+     - fourth_route.rst
+   * - ``demod-grt-6e``
+     - demod
+     - registers on one SRAM pin's net moved to it, through global route; not kept
+     - not compared
+     - not compared
+     - not compared
+     - 1,798 after the first routes
+     - not routed
+     - as ``demod-route-6b``
+     - fourth_route.rst
+   * - ``demod-grt-6f``
+     - demod
+     - as 6e, bank array registers only; not kept
+     - +0.454 (flow, global route)
+     - not compared
+     - not compared
+     - 1,571 after the first routes
+     - not routed
+     - as ``demod-route-6b``
+     - fourth_route.rst
+   * - ``demod-grt-6g``
+     - demod
+     - as 6e, read data registers only; not kept
+     - +0.028 (flow, global route)
+     - not compared
+     - not compared
+     - 2,400 after the first routes
+     - not routed
+     - as ``demod-route-6b``
+     - fourth_route.rst
+   * - ``demod-grt-6h``
+     - demod
+     - TopMetal1 kept whole in global routing, through the first router call; not kept
+     - not compared
+     - not compared
+     - not compared
+     - 33 after the first routes
+     - 99 after the first router call
+     - as ``demod-route-6b``
+     - fourth_route.rst
+   * - ``demod-route-6t4``
+     - demod
+     - the flow of ``demod-route-6`` at 4 threads, routed, final
+     - +0.396 (flow)
+     - 0
+     - +0.101 (flow)
+     - 236 after the first routes, 187 after repair
+     - 46 after the first router call, 0 after the second
+     - 3252.48 x 2007.18 um die
+     - fourth_route.rst
+   * - ``lane-route-4``
+     - lane
+     - make signoff from a clean checkout (ece691c, 7f27fbf and 5013a4e, the same lane), whole sign-off PASS
+     - +0.873 (sign-off)
+     - 0
+     - +0.112
+     - not compared
+     - 0 (router and KLayout)
+     - 226,029 um2, 57.6% of a 741.12 x 529.20 um core
+     - fourth_route.rst
+   * - ``demod-route-6``
+     - demod
+     - make signoff from a clean checkout at ece691c, whole sign-off PASS
+     - +0.282 (sign-off), +0.112 flat
+     - 0
+     - +0.119 (sign-off), +0.073 flat
+     - 226 after the first routes, 212 after repair
+     - 19 after the first router call, 0 after the second; 0 KLayout (main rules)
+     - 875,517 um2, 54.3% of the rows of a 3252.48 x 2007.18 um die
+     - fourth_route.rst
+   * - ``demod-route-6p``
+     - demod
+     - as ``demod-route-6`` with the vias' LEF resistance in the final stage, which changed the lane's views; not kept
+     - not timed
+     - not timed
+     - not timed
+     - 666 after the first routes
+     - 1,023 after the first router call, 230 after the third
+     - as ``demod-route-6``
+     - fourth_route.rst
+   * - ``demod-route-7``
+     - demod
+     - channel A 30.24 um taller, make signoff from a clean checkout at 7f27fbf, whole sign-off PASS, rules report FAIL (one clock trunk)
+     - +0.401 (sign-off), +0.137 flat
+     - 0
+     - +0.113 (sign-off), +0.099 flat
+     - 65 after the first routes, 61 after repair
+     - 0 after the first router call; 0 KLayout (main rules)
+     - 860,017 um2, 53.4% of the rows of a 3252.48 x 2007.18 um die
+     - fourth_route.rst
+   * - ``demod-route-7t4``
+     - demod
+     - the flow of ``demod-route-7`` at 4 threads, routed, final
+     - +0.370 (flow)
+     - 0
+     - +0.103 (flow)
+     - 65 after the first routes, 61 after repair
+     - 0 after the first router call
+     - the same layout as ``demod-route-7``
+     - fourth_route.rst
+   * - ``demod-route-8``
+     - demod
+     - make signoff from a clean checkout at 5013a4e, whole sign-off PASS, every own check PASS
+     - +0.401 (sign-off), +0.137 flat
+     - 0
+     - +0.113 (sign-off), +0.099 flat
+     - 65 after the first routes, 61 after repair
+     - 0 after the first router call; 0 KLayout (main rules)
+     - 860,017 um2, 53.4% of the rows of a 3252.48 x 2007.18 um die
+     - fourth_route.rst
+   * - ``demod-route-8t4``
+     - demod
+     - the flow of ``demod-route-8`` at 4 threads, routed, final
+     - +0.370 (flow)
+     - 0
+     - +0.103 (flow)
+     - 65 after the first routes, 61 after repair
+     - 0 after the first router call
+     - the same layout as ``demod-route-8``
+     - fourth_route.rst
