@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and got only the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show. A second reading
-of the plan and the requirements later added S1 to S3. The table keeps each
+of the plan and the requirements later added S1 to S3, and a review of the
+routed layouts at their first whole sign-off added C1 to C7. The table keeps each
 finding with its failing case, the fix and the test or run that covers it.
 Bench runs are named as in the testbench (``test=NAME``), layout runs as in
 runs/runs.rst.
@@ -53,8 +54,8 @@ first three exhaustively (doc/plan/memory.rst).
    * - R6
      - ``A_DIN`` needs 1.03 ns of hold at the slow corner, a register gives 0.35 ns, so about 900 SRAM pins miss by up to 0.72 ns.
      - serious
-     - SRAM clock pins are scheduled about 0.9 ns early, which also helps the read path. Retiming latches are the fallback.
-     - Whole sign-off of the routed top in ``demod-route-3`` at every corner (hold +0.060 ns at worst; two of 4,960 SRAM input pins behind a hold buffer), and the clock check of scripts/flat_timing on sign-off's extraction: SRAM clock pins 1.61 ns ahead of the bank registers at the slow corner, where 0.9 ns was scheduled, because the tighter registers' tree of that run came 0.6 ns later
+     - SRAM clock pins are scheduled early, which also helps the read path: first about 0.9 ns, since C4 1.6 ns, derived from the routed margins. Retiming latches are the fallback.
+     - Whole sign-off of the routed top in ``demod-route-8`` at every corner (hold +0.113 ns at worst; 15 SRAM input pins behind a hold buffer), and the clock check of scripts/flat_timing on sign-off's extraction: SRAM clock pins 1.661 ns ahead of the bank registers at the slow corner, against 1.6 ns scheduled
    * - R7
      - Bank registers, SRAM tie-offs, crossbar, write muxes, skid and scan overhead reach about 5,900 cells before the pilot datapaths, against 14,000 for the top.
      - minor
@@ -85,3 +86,38 @@ first three exhaustively (doc/plan/memory.rst).
      - serious
      - ``rst_n`` is synchronized on both edges. ``fft_ready`` and ``llr_valid`` fall on a clock edge from a register, and the rest of the core is reset one cycle later.
      - ``test=reset_core``: after ``rst_n`` falls, both fall on an edge and no transfer is taken after it
+   * - C1
+     - The power grid was not sized from its budget. The top dropped 0.18% against its 1.5% share and a lane 0.07% against 1.0%, while the grid's Metal5 straps (two of 0.9 um every 20.16 um) and TopMetal1 straps took tracks where channel A was short of them.
+     - minor
+     - Strap pitches derived from each level's share with a third kept for switching current and current density, bounded by the SRAMs' 47 um supply pins: top Metal5 at 40.32 um a net, TopMetal1 at 151.2 um, lane Metal4 at 100.8 um (doc/plan/floorplan.rst, Power).
+     - ``demod-route-8`` and ``lane-route-4``: sign-off IR drop 0.17% (VDD) and 0.21% (VSS) and 0.13% and 0.12%; global route overflow from 1,375 to 803 tracks with the outline goal (``demod-grt-6a``)
+   * - C2
+     - The top's global route ended with 1,375 tracks of overflow, and small upstream changes moved the detailed route between 0 and 251 violations at the row edges of H0 and D0.
+     - serious
+     - The congestion map showed TopMetal1 overflowing across row D0 over each lane's 64 antenna 0 inputs, which held a third of the lane's south edge, and channel A carrying more than channel B. The lane's south buses are interleaved over the whole edge, the grid of C1 gives tracks back, and channel A takes 30.24 um of channel B's height. Three further attempts are recorded. The global route still ends with 61 tracks of overflow, so the item stays in signoff/pending.
+     - ``demod-route-8``: 65 tracks after the first global routes, 61 at the end; no violation after the first detailed route call at 8 threads and at 4 (``demod-route-8t4``, the same layout); attempts ``demod-grt-6c`` to ``6h`` and the overflow of ``demod-route-6p`` (runs/fourth_route.rst)
+   * - C3
+     - The lane abstract left the spacing gap beside each pin open and dropped the lane's own via enclosure standing 5 nm beside it, so the top's router laid a wire 5 nm off ``u_lane2/in_h1[23]`` and the rule deck found a notch (M4.b).
+     - serious
+     - The abstract adds every shape of a pin's own net within that gap to the pin's port, so the router sees the metal that the deck sees. The reroute of nets landing beside a pin is removed.
+     - ``demod-route-8``: top DRC 0 (kit main rules); the route stages count 55 wires that land partly on a lane pin, which the deck judges
+   * - C4
+     - The SRAM clock pins led their bank registers by 1.61 ns against 0.9 ns scheduled, because the lead was set once on estimated wires.
+     - serious
+     - The lead is derived from the routed margins as 1.6 ns (fast-corner input hold bounds it below, input setup above) and built at the tree stage and again on extracted wires after routing, with SRAM input setup and hold and read slack reported at both corners.
+     - ``demod-route-8``: lead 1.572 ns after routing (flow), 1.661 ns in the flat clock check; slow corner input setup +2.31, input hold +0.43, read +0.47 ns; fast corner input hold +0.15 ns
+   * - C5
+     - Flat hold read +0.016 ns against +0.060 ns at the top alone.
+     - minor
+     - The worst flat paths were FFT inputs into ``u_fft_in`` at the top, not lane boundaries. The flat check reads the kit's newer cell library, with pin capacitance ranges, which took 0.035 ns, and refers port delays to a register nearest the mean over the lanes too. The repair stage referred them to a register chosen before any wires, 0.04 ns late. It now reads the routed extraction before the constraints.
+     - ``demod-route-8``: flat hold +0.099 ns, top hold +0.113 ns (runs/fourth_route.rst has the paths before and after)
+   * - C6
+     - The top synthesizes to 35,950 cells against the first estimate of 14,000.
+     - minor
+     - The plan states the planned size by unit, measured on the frozen RTL, and why each unit needs it (doc/plan/size.rst).
+     - Synthesis of each unit alone and of the whole top (doc/plan/size.rst)
+   * - C7
+     - The README picture showed wiring over the whole block, so the floorplan could not be read from it.
+     - minor
+     - The README shows the floorplan: cells and macros without the metal above Metal1, the SRAM rows and lanes coloured, the bands named. The routed pictures stay in runs/.
+     - runs/floorplan.png from ``demod-route-8``
