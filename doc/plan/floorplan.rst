@@ -63,11 +63,13 @@ are 58% in a lane and 53% at the top.
   at 95 um and the lane channels at 40 um.
 - Height of the top. Four SRAM rows (4 x 219.77 um), the lane row, the
   south strip and the two channels. The channels take the rest of the top's
-  cells. Placement and clock tree repair add about 20% to the synthesized
-  cell area (buffers on the long SRAM and crossbar nets, hold and clock
-  buffers), so the floorplan sizes the channels for 45% of the synthesized
-  area, which ends near the 53% target after routing. The outline comes to
-  about 3.2 x 2.0 mm, close to 3:2.
+  cells. Placement, the clock tree and repair added 18.3% to the cell area
+  of the floorplan in ``demod-route-3`` (buffers on the long SRAM and
+  crossbar nets, hold and clock buffers), so the floorplan sizes the rows
+  for 53% of that area plus 18%. Channel A, which carries the write data to
+  all four columns and the LLRs on their way east besides its half of the
+  crossbar, takes 30.24 um of channel B's height. The outline comes to
+  3252.48 x 2007.18 um, 6,528,313 um2, within the goal of 6,550,000 um2.
 
 The figures are fixed from the measured cell areas at RTL freeze. Runs that
 measured them are named in runs/runs.rst.
@@ -82,7 +84,10 @@ the east half, bit 0 westmost on each bus, in that order, about 408 pins at
 a pitch of some 7 um. AHB-Lite, clocks, resets, ``scan_en``, ``test_mode`` and
 the scan ports sit on the west edge. A lane has its antenna 0 inputs and its
 outputs on the south edge, its antenna 1 inputs on the north edge, and
-clock, reset and scan on the south edge.
+clock, reset and scan on the south edge. The south buses (noise variance,
+antenna 0 data and channel, LLRs) are interleaved bit by bit over the whole
+edge, as the two north buses fill theirs, so that the top's wires cross
+row D0 on TopMetal1 all along the lane.
 
 Layers and rules
 ~~~~~~~~~~~~~~~~
