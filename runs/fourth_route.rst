@@ -21,7 +21,7 @@ final layout of ``demod-route-3`` held 853,227 um2 of cells, 18.3% over the
 721,000 um2 that its floorplan measured, so it ended at 51.3% and 6,602,080
 um2 against the goal of 6,550,000 um2. The rows are now sized for 18%. The
 channels came down from 211.68 to 204.12 um, and the die from 3252.48 x
-2029.86 um to 3252.48 x 2007.18 um, 6,528,386 um2. The lane, at 392,201
+2029.86 um to 3252.48 x 2007.18 um, 6,528,313 um2. The lane, at 392,201
 um2, already met its goal of 393,000 um2.
 
 Power grid
@@ -89,8 +89,8 @@ and blocks that they join.
   and the antenna 1 write data crossing there. Antenna 1's inputs, spread
   over the whole north edge, left row D1 without overflow.
 - The tie cells, one per tied SRAM pin (4,096), fill the first row beside
-  each SRAM's pins, but the gcells of that row showed no overflow, so we
-  left them.
+  each SRAM's pins, but the overflow did not follow them: channel B has as
+  many and had almost no overflow, so we left them.
 - Inside rows H0 and D0 near their pin edges, vertical overflow came from
   nets that drop from TopMetal1 to Metal5 over the macro to run along it.
 
@@ -114,7 +114,7 @@ Attempts that were not kept
    * - ``demod-grt-6c``
      - Metal5 and TopMetal1 capacity over each SRAM cut by 30%, to send crossings through the gaps between SRAMs
      - 1,394 tracks
-     - the crossings moved to the lane gap and the channels' ends
+     - the tightest area moved to the gap between row D0 and the lanes
    * - ``demod-grt-6d``
      - Metal2 kept free 40% for 45%, TopMetal1 5% for 15%
      - 716 tracks
@@ -130,7 +130,7 @@ Attempts that were not kept
    * - ``demod-grt-6g``
      - as 6e, read data registers only
      - 2,400 tracks
-     - the pin edges of D0 crowded; read slack rose from +0.48 to +1.24 ns at global route
+     - the pin edges of D0 crowded; the read slack at global route rose only from +1.13 to +1.24 ns
    * - ``demod-grt-6h``
      - TopMetal1 kept whole in global routing
      - 33 tracks
@@ -191,15 +191,16 @@ adds to each pin's port every shape of the pin's own net within the gap
 and the route stages no longer route such nets again. The stages count the
 top's wires that overlap a narrow lane pin without covering it or lying
 within it: 55 in ``demod-route-8``, mostly via pads that overlap the pin
-and the lane's own metal beside it. The rule deck passed them: the top's DRC found no fault.
+and the lane's own metal beside it. The top's DRC passed with them.
 
 SRAM clock lead
 ---------------
 
 The plan now derives the lead from the routed margins of ``demod-route-3``
 and schedules 1.6 ns (doc/plan/floorplan.rst, Timing budgets). The tree
-stage of ``demod-route-8`` found the SRAM tree 0.9 ns ahead of the bank
-registers and put five buffers ahead of the registers' tree. After routing
+stage of ``demod-route-8`` found the SRAM tree 1.17 ns ahead of the bank
+registers and put three buffers ahead of the registers' tree (1.574 ns;
+five in ``demod-route-6``, where it started from 0.91 ns). After routing
 the extracted wires read 1.737 ns, so the repair stage put one buffer
 ahead of the SRAM tree, routed it and read 1.572 ns. The flat clock check
 on sign-off's extraction reads 1.661 ns, 1.606 to 1.716 ns by pin.
@@ -225,7 +226,7 @@ lead. In ``demod-route-6`` its worst path ran from ``u_d0_c0`` ``B_DOUT[25]``
 through two inverters on 0.33 pF to ``q_d0[25]``: global placement sets the
 read data registers about 100 um from the pins, toward the crossbar muxes
 that they drive. Moving them to the pins (``demod-grt-6g``) raised the read
-slack to +1.24 ns at global route but overflowed it. Fast-corner input hold
+slack at global route from +1.13 to +1.24 ns only, and overflowed it. Fast-corner input hold
 ends at +0.15 ns, with 15 of the SRAM input pins behind a hold buffer of the
 repair stages (two in ``demod-route-3``).
 
@@ -271,7 +272,8 @@ lanes' registers in (0.005 ns). The lane boundary paths held +0.17 ns and
 more flat. The flow's repair stage had read the constraints before any
 wires, so its reference register arrived 0.04 ns later than the one chosen
 on real wires, and it repaired these ports against a margin that sign-off
-did not see. The repair stage now reads the routed extraction first.
+did not see. The repair stage now reads the routed extraction first, and
+flat hold went from +0.016 to +0.099 ns.
 
 After the change the worst flat hold paths are AHB and scan inputs into
 ``u_ahb_regs``, and the FFT inputs no longer lead:
