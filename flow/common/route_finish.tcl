@@ -28,8 +28,9 @@ if {$violations == 0} {
     detailed_route -output_drc $drc_report -verbose 1 {*}[route_nets_first $long_stubs]
     check_routes $drc_report
     set violations [router_violations $drc_report]
+    set long_stubs [nets_with_long_clock_stubs $trunk_nets $clock_stub_length]
   }
-  puts "clock trunk stubs: [llength [nets_with_long_clock_stubs $trunk_nets $clock_stub_length]] nets with Metal1 to Metal3 beyond $clock_stub_length um of a pin"
+  puts "clock trunk stubs: [llength $long_stubs] nets with Metal1 to Metal3 beyond $clock_stub_length um of a pin"
 }
 
 # FILL

@@ -72,8 +72,9 @@ proc delay_clock_side {side} {
     -buffer_name $prefix -net_name $prefix
 }
 
-# Buffers that bring the mean lead within the tolerance of the schedule.
-# Each pass estimates the wires anew, unless routed wires are given.
+# Buffers that bring the mean lead within the tolerance of the schedule,
+# on wires estimated anew after each one. The repair stage keeps a loop of
+# its own, since it must route and extract after each buffer.
 proc balance_sram_lead {bank_clocks {passes 8}} {
   set added 0
   for {set pass 0} {$pass < $passes} {incr pass} {
