@@ -58,7 +58,6 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
   }
 }
 
-set lef_file $build/$top.lef
 set file [open $lef_file]
 set lines [split [read $file] "\n"]
 close $file
