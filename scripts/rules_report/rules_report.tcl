@@ -202,16 +202,19 @@ foreach net $upper_nets {
     incr clock_faults
   }
 }
+line "clock layers: a net is above the leaf level when it drives a cell of the tree or a partition's clock pin,\
+  and its shape on Metal1 to Metal3 is a pin stub when it lies within a pin of its own net grown by $stub_distance um on each side"
 if {$routed_signal_nets == 0} {
   line "clock layers: NOT JUDGED, the layout has no signal routing ([llength $upper_nets] nets above the leaf level)"
   lappend failed "clock layers"
 } elseif {$unrouted_upper > 0 || $clock_faults > 0} {
-  line "clock layers: FAIL, [llength $upper_nets] of [llength $clock_nets] clock nets above the leaf level,\
-    $clock_faults shapes on Metal1 to Metal3 beyond $stub_distance um stubs, $unrouted_upper nets without wires"
+  line "clock layers: FAIL, checked [llength $upper_nets] of [llength $clock_nets] clock nets above the leaf level\
+    with $low_shapes shapes on Metal1 to Metal3, [expr {$clock_faults + $unrouted_upper}] at fault:\
+    $clock_faults shapes beyond the pin stubs, $unrouted_upper nets without wires"
   lappend failed "clock layers"
 } else {
-  line "clock layers: PASS, [llength $upper_nets] of [llength $clock_nets] clock nets above the leaf level,\
-    $low_shapes shapes on Metal1 to Metal3, all within $stub_distance um of a pin"
+  line "clock layers: PASS, checked [llength $upper_nets] of [llength $clock_nets] clock nets above the leaf level\
+    with $low_shapes shapes on Metal1 to Metal3, 0 at fault"
 }
 
 # RESERVED METAL5 TRACKS
@@ -244,7 +247,8 @@ if {$grid eq "NULL"} {
     lappend grid_faults "first reserved track [um $first] um is off the Metal5 grid from [um [lindex $tracks 0]] um"
   }
   line "reserved tracks: Metal5 track n lies at [um [expr {$first - [$die yMin]}]] + [um $pitch] n um above the die edge\
-    and is reserved where n is a multiple of [expr {$period / $pitch}], $reserved of [llength $tracks] tracks"
+    and is reserved where n is a multiple of [expr {$period / $pitch}], $reserved of [llength $tracks] tracks;\
+    a shape is at fault when a wire of minimum width on a reserved track could not keep its spacing to it"
   foreach fault [lrange $grid_faults 0 [expr {$listed_offenders - 1}]] {
     line "  track grid: $fault"
   }
@@ -325,14 +329,14 @@ if {$grid eq "NULL"} {
   line "reserved tracks: NOT JUDGED, the DEF's Metal5 tracks disagree with the reserved track definition"
   lappend failed "reserved tracks"
 } elseif {$track_faults > 0} {
-  line "reserved tracks: FAIL, $track_faults of $metal5_shapes Metal5 shapes and $partitions partitions on reserved tracks"
+  line "reserved tracks: FAIL, checked $metal5_shapes Metal5 shapes and $partitions partitions, $track_faults at fault"
   lappend failed "reserved tracks"
 } elseif {$routed_signal_nets == 0} {
   line "reserved tracks: NOT JUDGED for signals, the layout has no signal routing ($metal5_shapes Metal5 supply shapes\
     and pins, $partitions partitions clear)"
   lappend failed "reserved tracks"
 } else {
-  line "reserved tracks: PASS, $metal5_shapes Metal5 shapes and $partitions partitions clear"
+  line "reserved tracks: PASS, checked $metal5_shapes Metal5 shapes and $partitions partitions, 0 at fault"
 }
 
 # PADDING
@@ -416,16 +420,18 @@ foreach y [array names rows] {
     }
   }
 }
+line "padding: cells found by a query of the libraries for core masters with $padding_min_pins or more signal pins,\
+  [llength $padded_masters] masters ([join [lsort $padded_masters] {, }])"
 if {$unplaced > 0} {
   line "padding: NOT JUDGED, $unplaced instances are not placed"
   lappend failed padding
 } elseif {$padding_faults > 0} {
-  line "padding: FAIL, $padding_faults sides of $padded_cells cells from [llength $padded_masters] masters\
-    with $padding_min_pins or more signal pins have less than one site ([um $site] um)"
+  line "padding: FAIL, checked $padded_cells cells on [expr {2 * $padded_cells}] sides for one site ([um $site] um) free,\
+    $padding_faults sides at fault"
   lappend failed padding
 } else {
-  line "padding: PASS, $padded_cells cells from [llength $padded_masters] masters with $padding_min_pins or more\
-    signal pins have one site ([um $site] um) free on each side"
+  line "padding: PASS, checked $padded_cells cells on [expr {2 * $padded_cells}] sides for one site ([um $site] um) free,\
+    0 at fault"
 }
 
 # VERDICT
