@@ -103,6 +103,28 @@ bus is its least significant bit.
      - 48
      - Scan chain outputs
 
+Pin order
+~~~~~~~~~
+
+The pins sit on the south and west edges of the outline. The south edge
+carries the two links in the neighbors' order. The north and east edges
+have no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+   * - south, from the west corner
+     - ``fft_data[0]`` to ``fft_data[255]``, ``fft_valid``, ``fft_sos``, ``fft_sof``, ``fft_ready``,
+       then ``llr_data[0]`` to ``llr_data[143]``, ``llr_valid``, ``llr_first``, ``llr_last``, ``llr_ready``
+   * - west, from the south corner
+     - ``hclk``, ``hresetn`` and the rest of AHB-Lite, then ``scan_in[0]`` to ``scan_in[47]`` and
+       ``scan_out[0]`` to ``scan_out[47]``, then ``test_mode``, ``scan_en``, ``clk`` and ``rst_n`` at the lane row
+
+Bit 0 of each bus is westmost, and the FFT link lies wholly west of the LLR
+link. The pin order of the hand-off lists every port with its position.
+
 Both valid/ready links follow the usual rule: a beat is transferred on a
 rising edge of ``clk`` where valid and ready are both high. The sender may
 not withdraw or change a beat while valid is high and ready is low. The

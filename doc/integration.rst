@@ -1,0 +1,306 @@
+Nutria-DEMOD integration notes
+==============================
+
+Nutria-DEMOD (``nutria_demod``) is the 802.16e downlink PUSC subchannel
+demodulator of the subscriber-station modem. It takes the output of the
+FFT neighbor and passes 6-bit LLRs to the decoder, at one symbol per 256
+cycles of a 115 MHz clock. It is a hard block on IHP SG13G2. Inside it,
+sixteen 512x32 two-port SRAMs stand in four rows, and four hardened
+equalizer lanes (``eq_lane``, instances ``u_lane0`` to ``u_lane3``) stand in
+a row between them. The rest is standard cells.
+
+The figures below come from release 1.0 (commit ccd2284), whose runs are
+``demod-release`` for the top and ``lane-release`` for the lane. Both
+whole sign-offs passed, in their ordinary and their release runs.
+
+Placement
+---------
+
+=============  ==========================================================
+Figure         Value
+=============  ==========================================================
+Outline        3252.48 x 2007.18 um (x by y)
+Area           6,528,313 um2
+Aspect         1.62:1
+Core rows      3232.32 x 1976.94 um, 10.08 um inside the west and east edges, 15.12 um inside the south and north edges
+Lanes          four of 741.12 x 529.20 um, west to east in one row, 39.84 um apart, at R0
+SRAMs          sixteen of 685.49 x 219.77 um, four rows of four, each centred over its lane's column
+=============  ==========================================================
+
+We laid the block out to be placed at R0, with its south edge facing the
+FFT neighbor and the decoder. A mirror about the y axis would put the LLR
+link west of the FFT link and reverse the bit order of both buses. The
+south edge should lie on a multiple of 1.68 um (four Metal5 tracks) from
+the chip's Metal5 track origin, so that the tracks kept free in the block
+continue the chip's, and the west edge on a multiple of 0.48 um, so that
+the south pins stay on Metal4 tracks.
+
+The whole outline is a keep-out for the chip's cells and for its wires on
+Metal1 to TopMetal1. We set no halo outside the outline. The chip may route
+over the block on TopMetal2 anywhere, and on Metal5 along the reserved
+tracks only (see "Layers kept for the chip").
+
+Pins
+----
+
+The south edge holds the two data links. The FFT link takes the west half
+and the LLR link the east half, so the FFT link lies wholly west of the
+LLR link. Bit 0 of each bus is westmost, and the handshake pins follow the
+data bits in the order of the table. The west edge holds AHB-Lite, the
+clocks, the resets, scan and ``test_mode``. The north and east edges hold
+no pins. Positions are from the south-west corner in ``demod-release``.
+
+=================  =========  ==================  =====================  ======================
+Edge               Layer      Span (um)           Pitch (um)             Ports, in order along the edge
+=================  =========  ==================  =====================  ======================
+south, west half   Metal4     x 13.2 to 1623.1    about 6.2 (260 pins)   ``fft_data[0]`` to ``[255]``, ``fft_valid``, ``fft_sos``, ``fft_sof``, ``fft_ready``
+south, east half   Metal4     x 1631.8 to 3236.9  about 10.9 (148 pins)  ``llr_data[0]`` to ``[143]``, ``llr_valid``, ``llr_first``, ``llr_last``, ``llr_ready``
+west, south end    Metal3     y 19.5 to 573.1     about 5.9 (95 pins)    ``hclk`` (Metal5), ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``, ``hprot``, ``hready``, ``hwdata``, ``hreadyout``, ``hresp``, ``hrdata``
+west               Metal3     y 577.3 to 815.4    2.52 (96 pins)         ``scan_in[0]`` to ``[47]``, ``scan_out[0]`` to ``[47]``
+west, lane row     Metal3     y 1066.2 to 1096.0  about 10 (4 pins)      ``test_mode``, ``scan_en``, ``clk`` (Metal5), ``rst_n``
+=================  =========  ==================  =====================  ======================
+
+Each group is spread evenly over its stretch of the edge and snapped to
+the track grid of its layer (0.48 um on Metal4, 0.42 um on Metal3). The two
+clock pins sit on Metal5, where their trees start, on a track midway
+between two reserved tracks and clear of the supply straps.
+
+The hand-off folder holds ``pin_order.csv``, generated from the final DEF.
+It lists each port with its direction, edge, layer, position and order on
+its edge. ``make handoff`` fails when the south edge breaks the order above.
+
+Supplies
+--------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. The
+SRAMs' array and periphery supplies join them inside. The supply pins are
+the TopMetal1 straps of the top grid, 2.20 um wide with a strap of each net
+every 151.2 um, ``VDD`` and ``VSS`` alternating 75.6 um apart. They run
+north to south over the core rows, and the chip joins them from TopMetal2.
+The lanes' grids are joined to these straps inside the block, so the chip
+sees no lane supply pin.
+
+The specification allows a static IR drop of 2.5% per rail in total and
+gives 1.5% of it to the top and 1.0% to a lane, because the drops of the
+two levels add. Sign-off measured the static drop with ideal supplies at
+the block's own pins. Its configuration sets no power source, and its
+report names the sources as the 26 pin shapes of ``VDD`` and the 33 of
+``VSS`` on TopMetal1 at the top, and the 33 and 30 Metal5 pin shapes of a
+lane.
+
+=====================  =======  ===============  ===============  ================
+Level                  Share    VDD              VSS              Run
+=====================  =======  ===============  ===============  ================
+top                    1.5%     0.17% (2.04 mV)  0.21% (2.49 mV)  ``demod-release``
+lane                   1.0%     0.13% (1.51 mV)  0.12% (1.50 mV)  ``lane-release``
+top and lane together  2.5%     0.30%            0.33%
+=====================  =======  ===============  ===============  ================
+
+The block takes 0.30% of the 2.5% on ``VDD`` and 0.33% on ``VSS``, which
+leaves 2.20% and 2.17% to the chip's grid up to the TopMetal1 straps. The
+top's worst drop on both rails lies within 35 um of the west edge, at about
+y 1,260 um. The
+drop along a lane's Metal5 straps from their TopMetal1 joins falls between
+the two runs, and the plan estimates it at about 0.04%.
+
+Layers kept for the chip
+------------------------
+
+- TopMetal2 is untouched. The top routes on Metal1 to TopMetal1 and the
+  lanes on Metal1 to Metal5.
+- Every fourth Metal5 track is kept free over the whole outline, lanes and
+  SRAMs included. Track ``n`` lies at 0.210 + 0.420 ``n`` um above the
+  block's south edge and is reserved where ``n`` is a multiple of 4, which
+  makes 1,195 of the top's 4,779 tracks. The rules report passes on them at
+  both levels (``demod-release``, ``lane-release``). Each Metal5 shape keeps
+  half a wire width plus the layer's spacing for its width from the centre
+  of a reserved track, and the 0.90 um Metal5 straps sit midway between two
+  of them.
+- The LEF abstracts of both levels leave the reserved tracks open. Each
+  Metal5 obstruction is cut along them, 0.68 um wide, so the chip's router
+  can use them across the block.
+
+Clocks
+------
+
+========  =========  ==================  ======================  =====================
+Clock     Mode       Period              Uncertainty (setup,     Use
+                                         hold)
+========  =========  ==================  ======================  =====================
+``clk``   ``func``   8.695 ns (115 MHz)  0.25 ns, 0.05 ns        core, shared with the FFT neighbor and the decoder
+``hclk``  ``func``   20 ns (50 MHz)      0.5 ns, 0.05 ns         AHB-Lite registers, asynchronous to ``clk``
+both      ``shift``  40 ns (25 MHz)      as in ``func``          scan shift
+========  =========  ==================  ======================  =====================
+
+The chip balances its ``clk`` tree against both neighbors. The block's own
+tree, measured flat over the top and its four lanes on sign-off's
+extraction, is given below in ns from the ``clk`` pin. It covers 10,660
+registers on ``clk``, 3,684 of them in the lanes. The specification allows
+5.1 ns of insertion delay and 0.7 ns of skew.
+
+======================  =========  ========  =====  =====  ==============================
+Corner                  Insertion  Earliest  Mean   Skew   SRAM clock pins ahead of the
+                        (latest)                           bank registers
+======================  =========  ========  =====  =====  ==============================
+slow (1.08 V, 125 C)    3.783      3.302     3.515  0.482  1.661 (1.606 to 1.716 by pin)
+fast (1.32 V, -40 C)    1.677      1.417     1.553  0.260  0.665 (0.630 to 0.686 by pin)
+======================  =========  ========  =====  =====  ==============================
+
+The port budgets refer to the register nearest the mean clock arrival at
+the top's registers (``at_mean_arrival`` in the constraints), and the
+hand-off constraints name that register. Sign-off puts that mean 3.342 ns
+after the ``clk`` pin at the slow corner, 2.130 ns at the typical and
+1.451 ns at the fast corner, and 0.556, 0.355 and 0.242 ns after the
+``hclk`` pin. The chip's tree must deliver ``clk`` to the neighbors'
+registers balanced to that point.
+
+The SRAM clock pins run about 1.6 ns ahead of the bank registers at the
+slow corner, a scheduled lead that measures 1.661 ns flat. It is built and
+checked inside the block and needs nothing from the chip.
+
+``hclk`` and ``clk`` are asynchronous. The crossings between them lie
+inside the block, through two-flop synchronizers and held handshakes, and
+the constraints bound those paths to one core period. The chip needs no
+phase relation between the two clocks.
+
+Resets
+------
+
+- ``rst_n`` is the core reset, active low. It may change at any time and is
+  synchronized to ``clk`` inside, on assertion and on release, so ``clk``
+  must run for the core to enter reset. Alone it clears the parameter
+  queue, the buffer halves and the beats in flight, and sets the FFT input
+  to resynchronize. ``fft_ready`` and ``llr_valid`` are low while the core
+  is in reset and in the first cycle after it. The AHB registers and a
+  pending parameter set are kept.
+- ``hresetn`` is the AHB reset, active low. The block uses it as it comes,
+  asserted asynchronously and released synchronously to ``hclk``, so the
+  chip must release it on an ``hclk`` edge. It is timed as an AHB input,
+  with recovery and removal checks. Alone it restores the AHB registers to
+  their reset values. The held parameter copy, the core's queue and the
+  symbols in flight are kept, and a set pending at the reset is taken by
+  the core at most once.
+- In test mode (``test_mode`` high) ``rst_n`` bypasses its synchronizer and
+  reaches the core directly.
+
+The interface, section "Resets", gives the behavior edge by edge.
+
+Scan
+----
+
+Both levels have full scan with muxed-D flops, and the SRAMs are not
+scanned. Each chain holds flops of one clock root, so no chain needs a
+lockup latch.
+
+======================  =========  ========  ===============
+Chains                  Level      Clock     Length (flops)
+======================  =========  ========  ===============
+0 to 13                 top        ``clk``   498 to 499
+14 and 15               top        ``hclk``  118 to 119
+16 + 8i to 23 + 8i      lane i     ``clk``   115 to 116
+======================  =========  ========  ===============
+
+The block has 48 chains and 10,897 scan flops. The longest chain holds 499
+flops, within the limit of 600, so a full load takes 499 shift cycles,
+about 20 us at 25 MHz. In the ``shift`` mode ``scan_en`` and ``test_mode``
+are high and both clocks run at 25 MHz. In functional mode both are held
+low. The shift check passes on all 48 chains of the final netlists.
+
+Timing views and modes
+----------------------
+
+The block has two modes, ``func`` and ``shift``. Sign-off timed both at the
+slow, typical and fast corners, with 5% OCV derates on cells and wires.
+Budgets are in ns against the reference register of their clock, and the
+minimum delay of each is 0.0 ns.
+
+========================================================  ========  ==============  ===============
+Ports                                                     Clock     ``func``        ``shift``
+========================================================  ========  ==============  ===============
+``fft_data``, ``fft_valid``, ``fft_sos``, ``fft_sof``     ``clk``   input 3.5       input 3.5
+``fft_ready``                                             ``clk``   output 4.3      output 4.3
+``llr_data``, ``llr_valid``, ``llr_first``, ``llr_last``  ``clk``   output 4.3      output 4.3
+``llr_ready``                                             ``clk``   input 3.5       input 3.5
+AHB-Lite inputs with ``hresetn``, outputs                 ``hclk``  9.0 in and out  9.0 in and out
+``scan_in``, ``scan_out`` 14 and 15                       ``hclk``  2.0 in and out  10.0 in and out
+the other ``scan_in``, ``scan_out``                       ``clk``   2.0 in and out  10.0 in and out
+``rst_n``, bounded without a clock                        none      at most 8.695   at most 20.0
+========================================================  ========  ==============  ===============
+
+The 16 exceptions of the two modes are the case settings of ``scan_en``
+and ``test_mode``, the bound and hold cut on ``rst_n``, and the bounds and
+hold cuts between ``clk`` and ``hclk``. Each has its reason in the
+constraints.
+
+==================  ===================  ==================  ==================
+Slack (ns)          Top, demod-release   Lane, lane-release  Flat, top and lanes
+==================  ===================  ==================  ==================
+setup, func, slow   +0.401               +0.873              +0.137
+hold, func, fast    +0.113               +0.112              +0.099
+setup, shift, slow  +5.956               +23.791             not run
+hold, shift, fast   +0.113               +0.112              not run
+==================  ===================  ==================  ==================
+
+Hand-off folder
+---------------
+
+``make handoff`` builds ``build/handoff/``. The Liberty views are written
+from the routed top, one corner to a session, with the hand-off extraction
+of that corner. Their arcs refer to the ``clk`` pin, so they carry the
+block's insertion delay. At the slow corner, for example, ``fft_valid``
+asks about 2.2 ns of setup and 2.1 ns of hold against the ``clk`` pin, and
+``llr_valid`` leaves about 4.2 ns after it. The constraints are the block's for each mode, with the
+clocks, uncertainty, port budgets and the exceptions with their reasons,
+but without driving cells, loads or derates, which are the chip's to set.
+The target ends with a read check, and any warning of a reader fails it.
+
+=============================================  =======================================================================  ================================
+File                                           Content                                                                  Read by
+=============================================  =======================================================================  ================================
+``gds/nutria_demod.gds``                       the top, with the lanes and SRAMs merged                                 KLayout
+``gds/eq_lane.gds``                            the lane                                                                 KLayout
+``lef/nutria_demod.lef``, ``lef/eq_lane.lef``  abstracts of both levels, reserved tracks open                           OpenROAD
+``lib/nutria_demod_slow.lib``                  the top at 1.08 V, 125 C                                                 OpenROAD
+``lib/nutria_demod_typ.lib``                   the top at 1.20 V, 25 C                                                  OpenROAD
+``lib/nutria_demod_fast.lib``                  the top at 1.32 V, -40 C                                                 OpenROAD
+``verilog/eq_lane.v``                          netlist of the lane                                                      as part of ``nutria_demod.v``
+``verilog/nutria_demod.v``                     the lane's module and then the top's                                     OpenROAD, linked by hierarchy
+``verilog/nutria_demod.pg.v``                  the same with supplies, for LVS at chip level                            not read back
+``spef/``                                      ``eq_lane`` and ``nutria_demod``, one file per corner (slow, typ, fast)  OpenROAD
+``sdc/nutria_demod_func.sdc``, ``_shift.sdc``  constraints of the two modes                                             OpenROAD
+``pin_order.csv``                              the pin list above, port by port                                         compared with the top's LEF pins
+``rules/``                                     the rules report of both levels                                          not read back
+``SHA1SUMS``                                   checksums of the files above
+=============================================  =======================================================================  ================================
+
+The SPEF files of a level come from one extraction of the routed layout,
+with the vias' resistance from the technology LEF. The extraction rules are
+nominal, so the slow and fast files take their capacitance times 1.12 and
+0.88, as sign-off does, and the typical file takes it as extracted.
+
+Not run
+-------
+
+- The top's DRC ran the kit's main rules (590 rules). The kit's extra
+  rules were not run at the top, because a run with them was stopped after
+  30 minutes without a verdict. The lane's DRC ran both decks (862 rules). Density was
+  checked at neither level.
+- The top's DRC and LVS take the lanes and SRAMs as black boxes. The lanes
+  pass their own sign-off, and the SRAMs are the kit's.
+- IR drop is static only. Dynamic IR drop, electromigration and signal
+  integrity (crosstalk) were not analysed. Power comes from an activity
+  run without cell delays, so glitch power is left out.
+- Flat timing ran in the ``func`` mode only, setup at the slow corner and
+  hold at the fast corner.
+- Equivalence and the comparison with the RTL ran with ``scan_en`` and
+  ``test_mode`` low and do not compare ``scan_out``. At the top 41 of
+  27,497 compare points, and in the lane 272 of 2,800, rest on 20,000
+  random cycles instead of a proof.
+- The clock crossing check is structural and did not search the ``shift``
+  mode.
+- Scan was checked for shifting only. Capture and fault coverage were not
+  checked.
+
+One item stays open in the sign-off's pending list. The top's global route
+still ends with 61 tracks of overflow, 49 of them on TopMetal1, though the
+first call of the detailed router leaves no violation and the DRC passes.
