@@ -341,3 +341,23 @@ excluded) and the utilization of the rows left for cells.
      - 0 after the first router call
      - the same layout as ``demod-route-8``
      - fourth_route.rst
+   * - ``lane-release``
+     - lane
+     - release 1.0: make signoff from a clean checkout at ccd2284 and signoff --release, both SIGNOFF PASS; the layout of ``lane-route-4``
+     - +0.873 (sign-off)
+     - 0
+     - +0.112
+     - not compared
+     - 0 (router and KLayout)
+     - 226,029 um2, 57.6% of a 741.12 x 529.20 um core
+     - release.rst
+   * - ``demod-release``
+     - demod
+     - release 1.0: make signoff from a clean checkout at ccd2284, every own check PASS, signoff --release, both SIGNOFF PASS, make handoff; the layout of ``demod-route-8``
+     - +0.401 (sign-off), +0.137 flat
+     - 0
+     - +0.113 (sign-off), +0.099 flat
+     - 65 after the first routes, 61 after repair
+     - 0 after the first router call; 0 KLayout (main rules)
+     - 860,017 um2, 53.4% of the rows of a 3252.48 x 2007.18 um die
+     - release.rst
