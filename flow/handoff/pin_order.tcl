@@ -17,7 +17,6 @@ set die [$block getDieArea]
 # north on the west and east edges. Supply pins are the TopMetal1 straps,
 # listed by the abstract, not here.
 set on_edge {south {} west {} north {} east {}}
-set rows {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue

@@ -7,28 +7,25 @@ set top nutria_demod
 set lane eq_lane
 set corners {slow typ fast}
 
-proc read_view {args} {
-  set path [lindex $args end]
-  if {![file exists $path]} {
-    puts "read check: FAIL, $path is missing"
-    exit 1
-  }
-  if {[catch {tee -quiet -variable messages $args} error]} {
-    puts "read check: FAIL, [lindex $args 0] $path: $error"
-    exit 1
-  }
-  foreach line [split $messages "\n"] {
-    if {[regexp {^\[?(WARNING|ERROR)|^(Warning|Error)} $line]} {
-      puts "read check: FAIL, [lindex $args 0] $path: $line"
-      exit 1
-    }
-  }
-  puts "read check: [lindex $args 0] $path"
-}
-
 proc fail {text} {
   puts "read check: FAIL, $text"
   exit 1
+}
+
+proc read_view {args} {
+  set path [lindex $args end]
+  if {![file exists $path]} {
+    fail "$path is missing"
+  }
+  if {[catch {tee -quiet -variable messages $args} error]} {
+    fail "[lindex $args 0] $path: $error"
+  }
+  foreach line [split $messages "\n"] {
+    if {[regexp {^\[?(WARNING|ERROR)|^(Warning|Error)} $line]} {
+      fail "[lindex $args 0] $path: $line"
+    }
+  }
+  puts "read check: [lindex $args 0] $path"
 }
 
 # ABSTRACTS
