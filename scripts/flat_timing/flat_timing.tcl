@@ -1,3 +1,5 @@
+# The lanes are timed flat here, whatever VIEW_LEF and VIEW_LIB hold.
+unset -nocomplain ::env(VIEW_LEF) ::env(VIEW_LIB)
 source scripts/flat_timing/load.tcl
 
 # SLACK

@@ -1,46 +1,4 @@
-set check $::env(CHECK)
-set corner $::env(CORNER)
-set lanes $::env(LANE_INSTANCES)
-
-# DESIGN
-# With VIEW_LIB the lanes are timed through their Liberty view, as the top's
-# sign-off times them, from the top's netlist and wires alone. Otherwise the
-# lanes' netlist and wires are placed in every instance, as in flat timing.
-if {[info exists ::env(VIEW_LIB)]} {
-  set mode views
-  set lefs [concat $::env(LEFS) $::env(VIEW_LEF)]
-  set libs [concat $::env(LIBS) $::env(VIEW_LIB)]
-  foreach file [concat $lefs $libs [list $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(SDC)]] {
-    if {![file readable $file]} {
-      puts "$check: FAIL at $corner, cannot read $file"
-      exit 1
-    }
-  }
-
-  source flow/common/read_checked.tcl
-  set read_fault "$check: FAIL at $corner,"
-  foreach lef $lefs {
-    read_checked $read_fault read_lef $lef
-  }
-  foreach lib $libs {
-    read_checked $read_fault read_liberty $lib
-  }
-  read_checked $read_fault read_verilog $::env(TOP_NETLIST)
-  read_checked $read_fault link_design $::env(TOP)
-
-  # The wires are read before and after the SDC, as in flat timing. The SDC
-  # refers its port delays to the mean clock arrival only when the tree is
-  # marked as built, and to a zero latency otherwise.
-  read_checked $read_fault read_spef $::env(TOP_SPEF)
-  set clock_tree_built 1
-  read_checked $read_fault read_sdc $::env(SDC)
-  set_propagated_clock [all_clocks]
-  read_checked $read_fault read_spef $::env(TOP_SPEF)
-  set failures {}
-} else {
-  set mode flat
-  source scripts/flat_timing/load.tcl
-}
+source scripts/flat_timing/load.tcl
 
 # LANE PINS
 # Pins on a clock net are left out, so that only data, reset and enable
@@ -55,15 +13,6 @@ proc on_clock_net {pin} {
   return 0
 }
 
-set lane_cells {}
-foreach lane $lanes {
-  set cell [get_cells -quiet $lane]
-  if {[llength $cell] == 0} {
-    puts "$check: FAIL at $corner, no lane instance $lane"
-    exit 1
-  }
-  lappend lane_cells $cell
-}
 set lane_inputs {}
 foreach pin [get_pins -quiet -of_objects $lane_cells -filter "direction == input"] {
   if {![on_clock_net $pin]} {

@@ -1,11 +1,31 @@
 # INPUTS
 # A missing file ends the run before anything is read, so that no level is
-# timed from its view or without wires.
+# timed without its netlist or wires.
 set check $::env(CHECK)
 set corner $::env(CORNER)
 set lanes $::env(LANE_INSTANCES)
-set inputs [concat $::env(LEFS) $::env(LIBS) [list $::env(LANE_NETLIST) $::env(TOP_NETLIST) $::env(LANE_SPEF) $::env(TOP_SPEF) $::env(SDC)]]
-foreach file $inputs {
+
+# With VIEW_LEF and VIEW_LIB the lanes are read as their abstract and Liberty
+# view, as the top's sign-off times them, with the top's netlist and wires
+# alone. Otherwise the lanes' netlist and wires are placed in every instance.
+if {[info exists ::env(VIEW_LEF)] != [info exists ::env(VIEW_LIB)]} {
+  puts "$check: FAIL at $corner, VIEW_LEF and VIEW_LIB are given together or not at all"
+  exit 1
+}
+if {[info exists ::env(VIEW_LIB)]} {
+  set mode views
+  set lefs [concat $::env(LEFS) $::env(VIEW_LEF)]
+  set libs [concat $::env(LIBS) $::env(VIEW_LIB)]
+  set netlists [list $::env(TOP_NETLIST)]
+  set spefs [list $::env(TOP_SPEF)]
+} else {
+  set mode flat
+  set lefs $::env(LEFS)
+  set libs $::env(LIBS)
+  set netlists [list $::env(LANE_NETLIST) $::env(TOP_NETLIST)]
+  set spefs [list $::env(LANE_SPEF) $::env(TOP_SPEF)]
+}
+foreach file [concat $lefs $libs $netlists $spefs [list $::env(SDC)]] {
   if {![file readable $file]} {
     puts "$check: FAIL at $corner, cannot read $file"
     exit 1
@@ -18,15 +38,27 @@ source flow/common/read_checked.tcl
 set read_fault "$check: FAIL at $corner,"
 
 # LIBRARIES AND NETLISTS
-foreach lef $::env(LEFS) {
+foreach lef $lefs {
   read_checked $read_fault read_lef $lef
 }
-foreach lib $::env(LIBS) {
+foreach lib $libs {
   read_checked $read_fault read_liberty $lib
 }
-read_checked $read_fault read_verilog $::env(LANE_NETLIST)
-read_checked $read_fault read_verilog $::env(TOP_NETLIST)
+foreach netlist $netlists {
+  read_checked $read_fault read_verilog $netlist
+}
 read_checked $read_fault link_design -hier $::env(TOP)
+
+# LANE INSTANCES
+set lane_cells {}
+foreach lane $lanes {
+  set cell [get_cells -quiet $lane]
+  if {[llength $cell] == 0} {
+    puts "$check: FAIL at $corner, no lane instance $lane"
+    exit 1
+  }
+  lappend lane_cells $cell
+}
 
 # PARASITICS AND CONSTRAINTS
 # The SDC places its port delays from the clock arrivals, so the wires are
@@ -34,8 +66,10 @@ read_checked $read_fault link_design -hier $::env(TOP)
 # after the SPEF is timed wrongly until the SPEF is read again.
 proc read_parasitics {} {
   read_checked $::read_fault read_spef $::env(TOP_SPEF)
-  foreach lane $::lanes {
-    read_checked $::read_fault read_spef -path $lane $::env(LANE_SPEF)
+  if {$::mode eq "flat"} {
+    foreach lane $::lanes {
+      read_checked $::read_fault read_spef -path $lane $::env(LANE_SPEF)
+    }
   }
 }
 
