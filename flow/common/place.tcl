@@ -1,5 +1,7 @@
 source flow/common/load.tcl
 source flow/common/padding.tcl
+source flow/common/spares.tcl
+source flow/common/tie_share.tcl
 
 # SCAN CHAINS
 # Stitched by location, now that global placement has put each flop near its logic.

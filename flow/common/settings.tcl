@@ -88,6 +88,39 @@ set signal_layers Metal2-Metal5
 set top_signal_layers Metal2-TopMetal1
 set setup_margin 0.0
 
+# TIES AND SPARES
+# A tie cell serves one macro, one row or one spare cluster, within this
+# many pins and this span along the row or the macro's edge; a cluster's own
+# tie takes 46 pins. An SRAM's tied pins come five to a bit, among its data
+# pins, and a tie net along the whole edge left the detailed router stuck on
+# their access, so a macro's tie serves one bit's pins. At the top, with
+# ties of 300 um along the rows of channel A, which is crowded from east to
+# west, detailed routing left 12 violations there. With 100 um it routed
+# clean.
+set tie_max_pins 48
+set tie_max_span {eq_lane {row 300.0 macro 10.0} nutria_demod {row 100.0 macro 10.0}}
+# Each cluster holds the cells of a small metal-only change. Clusters are
+# placed so that every register lies within the cover distance of one, which
+# leaves room for legalization inside the plan's 250 um in the lane and 400
+# um at the top. They aim at 1% to 2% of the level's cells at synthesis.
+set spare_mix {
+  dff sg13g2_sdfrbpq_1 2
+  mux2 sg13g2_mux2_1 2
+  nand2 sg13g2_nand2_1 4
+  nor2 sg13g2_nor2_1 4
+  aoi21 sg13g2_a21oi_1 2
+  xor2 sg13g2_xor2_1 2
+  inv sg13g2_inv_1 4
+  buf sg13g2_buf_2 2
+  dlygate sg13g2_dlygate4sd3_1 2
+  diode sg13g2_antennanp 2
+  icg sg13g2_slgcp_1 1
+}
+set spare_tie_master sg13g2_tielo
+set spare_cover {eq_lane 220.0 nutria_demod 380.0}
+set spare_share {0.01 0.02}
+set spare_share_limit 0.03                 ;# where the cover needs more than 2%
+
 # CLOCK TREE AND GLOBAL ROUTE REPAIR
 # The top keeps setup margin from the clock tree on, because its arithmetic
 # in the pilot unit lost about 0.6 ns between global and detailed routing.

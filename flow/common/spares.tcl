@@ -1,0 +1,389 @@
+# SPARE CELLS
+# Clusters of spare cells let a later change be made in the metal and via
+# layers alone. They are placed on the globally placed design, legalized and
+# then fixed, so that no later stage moves, resizes or removes them.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set top $::env(TOP)
+
+proc spare_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# A clock pin is traced back through buffers, inverters and clock gates to
+# its port.
+proc spare_clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set step 0} {$net ne "NULL" && $step < 64} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [spare_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next NULL
+    set inputs {}
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend inputs $input
+        if {[[$input getMTerm] getName] eq "CLK"} {
+          set next $input
+        }
+      }
+    }
+    if {$next eq "NULL" && [llength $inputs] == 1} {
+      set next [lindex $inputs 0]
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+proc spare_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc spare_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# A reset pin is traced back through the buffers and inverters of its tree
+# to the net that feeds the tree, which must have the pin's polarity.
+proc reset_source {net} {
+  set inverted 0
+  for {set step 0} {$step < 64} {incr step} {
+    set driver [spare_driver $net]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[[$driver getInst] getMaster] getName] -> kind]} {
+      break
+    }
+    if {$kind eq "inv"} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [expr {$inverted ? "NULL" : $net}]
+}
+
+# REGISTERS AND THEIR DOMAINS
+# Each clock domain's reset is the source net that most of its registers'
+# resets come from.
+set registers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore]} {
+    continue
+  }
+  if {![$master isSequential] || [string match *lgcp* [$master getName]] || [$master findMTerm CLK] eq "NULL"} {
+    continue
+  }
+  set port [spare_clock_port [$inst findITerm CLK]]
+  set centre [spare_centre $inst]
+  set key [list [expr {[lindex $centre 0] / (5 * $dbu)}] [expr {[lindex $centre 1] / (5 * $dbu)}] $port]
+  if {![info exists register_seen($key)]} {
+    set register_seen($key) 1
+    lappend registers [list $centre $port]
+  }
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    continue
+  }
+  set source [reset_source [$reset getNet]]
+  if {$source eq "NULL"} {
+    continue
+  }
+  set driver [spare_driver $source]
+  if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  dict incr reset_votes($port) [$source getName]
+}
+if {[llength $registers] == 0} {
+  error "spares: no registers to serve"
+}
+foreach port [array names reset_votes] {
+  set best ""
+  set best_count 0
+  dict for {name count} $reset_votes($port) {
+    if {$count > $best_count} {
+      set best $name
+      set best_count $count
+    }
+  }
+  set domain_reset($port) $best
+  puts "spares: domain $port takes reset $best ($best_count registers)"
+}
+
+# CLOCK NETS
+# At the top the core's spares hang below the idle gate, and the cluster
+# beside the AHB registers takes hclk. In the lane every spare takes clk.
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "spares: no net on port $name"
+  }
+  return [$bterm getNet]
+}
+set core_clock [port_net clk]
+if {$top eq "nutria_demod"} {
+  set core_clock NULL
+  foreach inst [$block getInsts] {
+    if {[string match $idle_gate_instance [$inst getName]] && [string match *lgcp* [[$inst getMaster] getName]]} {
+      set core_clock [[$inst findITerm GCLK] getNet]
+    }
+  }
+  if {$core_clock eq "NULL"} {
+    error "spares: no idle gate output"
+  }
+}
+
+# CLUSTER CENTRES
+# Centres are registers, so that each lies in the rows among the logic it
+# serves, and the hclk cluster sits at the AHB registers. The cluster count
+# stays within its share of the level's cells.
+set cover [expr {[dict get $spare_cover $top] * $dbu}]
+set cluster_cells 1
+foreach {kind master count} $spare_mix {
+  incr cluster_cells $count
+}
+
+# The level's cells at synthesis are the cell instances of its netlist.
+set netlist [open $::env(BUILD_DIR)/synth.v]
+set design_cells 0
+foreach line [split [read $netlist] "\n"] {
+  if {[regexp {^\s*sg13g2_\S+\s+\S+\s*\(} $line]} {
+    incr design_cells
+  }
+}
+close $netlist
+set min_clusters [expr {int(ceil([lindex $spare_share 0] * $design_cells / $cluster_cells))}]
+set max_clusters [expr {int(floor($spare_share_limit * $design_cells / $cluster_cells))}]
+
+proc nearest_register {point {port ""}} {
+  set best ""
+  set best_distance inf
+  foreach register $::registers {
+    lassign $register centre register_port
+    if {$port ne "" && $register_port ne $port} {
+      continue
+    }
+    set distance [spare_distance $centre $point]
+    if {$distance < $best_distance} {
+      set best $centre
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc farthest_register {centres} {
+  set worst ""
+  set worst_distance -1
+  foreach register $::registers {
+    set centre [lindex $register 0]
+    set distance inf
+    foreach point $centres {
+      set distance [expr {min($distance, [spare_distance $centre $point])}]
+    }
+    if {$distance > $worst_distance} {
+      set worst $centre
+      set worst_distance $distance
+    }
+  }
+  return [list $worst $worst_distance]
+}
+
+# Each free centre moves to the Manhattan middle of the registers nearest to
+# it, taken as the register nearest that middle, while the farthest
+# register comes no farther than before.
+proc spread_centres {centres fixed} {
+  set groups [lrepeat [llength $centres] {}]
+  foreach register $::registers {
+    set centre [lindex $register 0]
+    set best 0
+    set best_distance inf
+    for {set index 0} {$index < [llength $centres]} {incr index} {
+      set distance [spare_distance $centre [lindex $centres $index]]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    lset groups $best [concat [lindex $groups $best] [list $centre]]
+  }
+  set moved {}
+  for {set index 0} {$index < [llength $centres]} {incr index} {
+    set group [lindex $groups $index]
+    if {$index < $fixed || [llength $group] == 0} {
+      lappend moved [lindex $centres $index]
+      continue
+    }
+    set sums [lmap point $group {expr {[lindex $point 0] + [lindex $point 1]}}]
+    set differences [lmap point $group {expr {[lindex $point 0] - [lindex $point 1]}}]
+    set u [expr {([tcl::mathfunc::min {*}$sums] + [tcl::mathfunc::max {*}$sums]) / 2.0}]
+    set v [expr {([tcl::mathfunc::min {*}$differences] + [tcl::mathfunc::max {*}$differences]) / 2.0}]
+    lappend moved [nearest_register [list [expr {($u + $v) / 2.0}] [expr {($u - $v) / 2.0}]]]
+  }
+  return $moved
+}
+proc spread_until_still {centres fixed} {
+  set distance [lindex [farthest_register $centres] 1]
+  for {set round 0} {$round < 30} {incr round} {
+    set moved [spread_centres $centres $fixed]
+    set moved_distance [lindex [farthest_register $moved] 1]
+    if {$moved_distance >= $distance} {
+      break
+    }
+    set centres $moved
+    set distance $moved_distance
+  }
+  return [list $centres $distance]
+}
+
+# A first centre is the register nearest the middle of the core. Centres are
+# then added at the register farthest from every centre, and all are spread
+# again after each, until every register lies within the cover distance.
+set core [$block getCoreArea]
+set centres [list [nearest_register [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]]]
+while {1} {
+  lassign [spread_until_still $centres 0] centres best_distance
+  if {$best_distance <= $cover && [llength $centres] >= $min_clusters} {
+    break
+  }
+  if {[llength $centres] >= $max_clusters} {
+    set centres {}
+    break
+  }
+  lappend centres [lindex [farthest_register $centres] 0]
+}
+
+# At the top, the cluster nearest the middle of the AHB registers takes hclk
+# and goes first.
+if {$top eq "nutria_demod" && [llength $centres] > 0} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach register $registers {
+    if {[lindex $register 1] eq "hclk"} {
+      set sum_x [expr {$sum_x + [lindex $register 0 0]}]
+      set sum_y [expr {$sum_y + [lindex $register 0 1]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "spares: no hclk registers"
+  }
+  set middle [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  set nearest 0
+  for {set index 1} {$index < [llength $centres]} {incr index} {
+    if {[spare_distance [lindex $centres $index] $middle] < [spare_distance [lindex $centres $nearest] $middle]} {
+      set nearest $index
+    }
+  }
+  set centres [concat [list [lindex $centres $nearest]] [lreplace $centres $nearest $nearest]]
+}
+if {[llength $centres] == 0} {
+  error [format "spares: %d clusters leave a register farther than %.0f um from the nearest" \
+    $max_clusters [expr {$cover / $dbu}]]
+}
+set share [expr {double([llength $centres] * $cluster_cells) / $design_cells}]
+puts [format "spares: %d clusters of %d cells, %.2f%% of the %d cells at synthesis, every register within %.0f um of a centre" \
+  [llength $centres] $cluster_cells [expr {100 * $share}] $design_cells [expr {$best_distance / $dbu}]]
+if {$share > [lindex $spare_share 1]} {
+  puts [format "spares: %.2f%% of the cells, above the %.0f%% aimed at, since no fewer clusters reach every register" \
+    [expr {100 * $share}] [expr {100 * [lindex $spare_share 1]}]]
+}
+
+# CELLS
+# Every input is tied low by the cluster's own tie cell, but for the flops'
+# clock, reset, scan input and scan enable, and the clock gate's clock.
+proc spare_inst {master_name name x y} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "spares: no master $master_name"
+  }
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+set scan_enable [port_net scan_en]
+set spare_insts {}
+set spare_file [open $::env(BUILD_DIR)/spares.txt w]
+set cluster 0
+foreach centre $centres {
+  lassign $centre x y
+  set clock $core_clock
+  set port clk
+  if {$top eq "nutria_demod" && $cluster == 0} {
+    set clock [port_net hclk]
+    set port hclk
+  }
+  if {![info exists domain_reset($port)]} {
+    error "spares: domain $port has no reset"
+  }
+  set reset [$block findNet $domain_reset($port)]
+  set row_y [expr {$y - $y % int(round($row_height * $dbu))}]
+
+  set tie [spare_inst $spare_tie_master spare_c${cluster}_tie_0 $x $row_y]
+  set tie_net [odb::dbNet_create $block spare_c${cluster}_tie_net]
+  [$tie findITerm L_LO] connect $tie_net
+  lappend spare_insts $tie
+
+  foreach {kind master count} $spare_mix {
+    for {set n 0} {$n < $count} {incr n} {
+      set inst [spare_inst $master spare_c${cluster}_${kind}_$n $x $row_y]
+      lappend spare_insts $inst
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        switch -- [[$iterm getMTerm] getName] {
+          CLK { $iterm connect $clock }
+          RESET_B { $iterm connect $reset }
+          SCE {
+            if {$kind eq "dff"} {
+              $iterm connect $scan_enable
+            } else {
+              $iterm connect $tie_net
+            }
+          }
+          SCD {}
+          default { $iterm connect $tie_net }
+        }
+      }
+    }
+  }
+  incr cluster
+}
+
+# LEGALIZED, THEN FIXED
+detailed_placement
+foreach inst $spare_insts {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  regexp {^spare_c([0-9]+)_} $name -> cluster
+  set location [$inst getLocation]
+  puts $spare_file [format "%s %s %s %d %d %s" $cluster $name $master [lindex $location 0] [lindex $location 1] [$inst getOrient]]
+  $inst setPlacementStatus FIRM
+  if {![string match *_dff_* $name] && ![string match *_icg_* $name]} {
+    set_dont_touch [get_cells $name]
+  }
+}
+close $spare_file
+set_dont_touch [get_nets spare_c*_tie_net]
+puts "spares: [llength $spare_insts] cells fixed, listed in $::env(BUILD_DIR)/spares.txt"
