@@ -34,6 +34,30 @@ source flow/common/sram_clock_balance.tcl
 source flow/common/always_on_balance.tcl
 clock_tree_synthesis {*}[clock_tree_skew_bound $clock_max_skew] -sink_clustering_size $clock_cluster_size -apply_ndr none
 detailed_placement
+
+# IDLE GATE AT THE ROOT
+# The tree builder takes the idle gate for one more sink of the port's tree
+# and hangs it from a leaf, four buffers and 0.94 ns below the port in
+# release 1.1, which the whole core tree then carries. The gate's clock pin
+# moves to the port's own net. The always-on registers, which stay on the
+# leaves, are balanced to the core below.
+set idle_gate [idle_gate_inst]
+if {$idle_gate ne "NULL"} {
+  set port_net [[[ord::get_db_block] findBTerm clk] getNet]
+  set gate_clock [$idle_gate findITerm CLK]
+  set leaf_net [$gate_clock getNet]
+  if {$leaf_net ne $port_net} {
+    $gate_clock disconnect
+    $gate_clock connect $port_net
+    puts "idle gate: clock pin moved from [$leaf_net getName] to [$port_net getName]"
+    if {[llength [$leaf_net getITerms]] == 1} {
+      set leaf_buffer [[lindex [$leaf_net getITerms] 0] getInst]
+      puts "idle gate: [$leaf_buffer getName] drives nothing now and goes"
+      odb::dbInst_destroy $leaf_buffer
+      odb::dbNet_destroy $leaf_net
+    }
+  }
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source flow/common/sram_clock_attach.tcl

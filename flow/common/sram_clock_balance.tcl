@@ -68,25 +68,66 @@ proc sram_clock_source_net {} {
 
 # The SRAM and block trees hang from the source net by their roots
 # (sram_clock_root, block_clock_root) and the delay buffers ahead of them,
-# and every other load of that net starts the registers' tree. One more
-# buffer goes in ahead of the named side: sram, block or registers.
+# and every other load of that net starts the registers' tree.
+proc clock_side_of {name} {
+  foreach tree {sram block} {
+    if {$name eq "${tree}_clock_root" || [string match ${tree}_clock_delay* $name]} {
+      return $tree
+    }
+  }
+  return registers
+}
+
+# One side is delayed against the others. Where each other side has a
+# delay buffer at the source net, one of those goes instead, since a buffer
+# left on every side only adds to the insertion delay.
 proc delay_clock_side {side} {
   set source_net [sram_clock_source_net]
   set loads {}
+  set others {}
   foreach iterm [$source_net getITerms] {
-    set name [[$iterm getInst] getName]
-    set load_side registers
-    foreach tree {sram block} {
-      if {$name eq "${tree}_clock_root" || [string match ${tree}_clock_delay* $name]} {
-        set load_side $tree
-      }
+    if {[$iterm isOutputSignal]} {
+      continue
     }
-    if {$load_side eq $side && ![$iterm isOutputSignal]} {
-      lappend loads "$name/[[$iterm getMTerm] getName]"
+    set inst [$iterm getInst]
+    set load_side [clock_side_of [$inst getName]]
+    if {$load_side eq $side} {
+      lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+    } else {
+      dict lappend others $load_side $inst
     }
   }
   if {[llength $loads] == 0} {
     error "SRAM clock: no $side loads on [$source_net getName]"
+  }
+  set delays {}
+  dict for {other insts} $others {
+    set delay NULL
+    foreach inst $insts {
+      if {[string match *clock_delay* [$inst getName]]} {
+        set delay $inst
+      }
+    }
+    if {$delay eq "NULL"} {
+      set delays {}
+      break
+    }
+    lappend delays $delay
+  }
+  if {[llength $delays] > 0} {
+    foreach delay $delays {
+      set output [[$delay findITerm X] getNet]
+      foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal]} {
+          $iterm disconnect
+          $iterm connect $source_net
+        }
+      }
+      puts "SRAM clock: [$delay getName] taken out, in place of a delay ahead of the $side side"
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $output
+    }
+    return
   }
   set prefix [expr {$side eq "registers" ? "clock_delay" : "${side}_clock_delay"}]
   insert_buffer -buffer_cell $::sram_clock_delay_buffer -load_pins [get_pins $loads] \
