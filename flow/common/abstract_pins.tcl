@@ -164,11 +164,48 @@ foreach bterm [$block getBTerms] {
 }
 puts "abstract: $widened shapes of a pin's own net beside the pin added to its port"
 
+# LAYERS BELOW THE PINS
+# Routing layers below the lowest signal pin are closed over the whole
+# outline. The edge detail left the row margin open on Metal2 and Metal3,
+# where the top's router ran wires and vias of its own to the Metal4 pins.
+# That metal met the width and area rules only with the lane's merged in.
+set lowest_pin_level {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach pin_box [$bpin getBoxes] {
+      lappend lowest_pin_level [[$pin_box getTechLayer] getRoutingLevel]
+    }
+  }
+}
+set lowest_pin_level [tcl::mathfunc::min {*}$lowest_pin_level]
+set closed_layers {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < $lowest_pin_level} {
+    lappend closed_layers [$layer getName]
+  }
+}
+set die [$block getDieArea]
+set outline [box {*}[lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]]
+set closed {}
+proc close_or_split {layer x1 y1 x2 y2} {
+  if {$layer ni $::closed_layers} {
+    return [split_at_pins $layer $x1 $y1 $x2 $y2]
+  }
+  if {$layer in $::closed} {
+    return {}
+  }
+  lappend ::closed $layer
+  return [list $::outline]
+}
+
 set first_obstruction [lsearch -regexp $lines {^  OBS}]
 if {$first_obstruction >= 0 && [tcl::mathfunc::max -1 {*}[dict values $port_end]] > $first_obstruction} {
   error "$lef_file has a pin after its obstructions"
 }
-set lines [rewrite_obstructions $lines split_at_pins]
+set lines [rewrite_obstructions $lines close_or_split]
 
 set file [open $lef_file w]
 set index 0
@@ -181,3 +218,4 @@ foreach line $lines {
 }
 close $file
 puts "abstract: $split_obstructions obstructions over pins split at their pins"
+puts "abstract: closed over the outline: $closed"
