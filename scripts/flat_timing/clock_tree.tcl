@@ -34,6 +34,30 @@ foreach pin [all_registers -clock $clock -clock_pins] {
   }
 }
 
+# SPARE FLOPS AND GATES
+# Spare flops are registers of the tree like any other. The spare clock
+# gates drive nothing, so they are no register to the timer, and their clock
+# pins join the registers here.
+set spare_flops 0
+foreach {name latency} $register_latency {
+  if {[string match *spare_* $name]} {
+    incr spare_flops
+  }
+}
+set spare_gates 0
+foreach pin [get_pins -quiet -hierarchical *spare_*_icg_*/CLK] {
+  set latency [get_property $pin arrival_max_rise]
+  if {![string is double -strict $latency]} {
+    lappend failures "no arrival at [get_full_name $pin]"
+    continue
+  }
+  if {[lsearch -exact [get_name [get_property $pin clocks]] [get_name $clock]] < 0} {
+    continue
+  }
+  lappend register_latency [get_full_name $pin] $latency
+  incr spare_gates
+}
+
 proc extremes {pairs} {
   set low {}
   set high {}
@@ -69,7 +93,8 @@ foreach lane $lanes {
     incr lane_count $lane_registers($lane)
   }
 }
-puts [format "registers: %d on %s, %d of them in %d lanes" $registers [get_name $clock] $lane_count [llength $lanes]]
+puts [format "registers: %d on %s, %d of them in %d lanes, %d spare flops and %d spare clock gates among them" \
+  $registers [get_name $clock] $lane_count [llength $lanes] $spare_flops $spare_gates]
 puts [format "insertion delay: %.3f ns at %s, at most %.3f" [lindex $high 1] [lindex $high 0] $::env(MAX_LATENCY)]
 puts [format "earliest register: %.3f ns at %s, mean %.3f ns" [lindex $low 1] [lindex $low 0] $mean]
 puts [format "skew: %.3f ns, at most %.3f" $skew $::env(MAX_SKEW)]

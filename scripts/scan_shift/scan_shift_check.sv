@@ -15,16 +15,20 @@ module scan_shift_check #(
   localparam int MAX_CYCLES = 600 + EXTRA;
 
   int length [CHAINS];
+  int spares [CHAINS];
   logic sent [CHAINS][MAX_CYCLES];
   logic seen [CHAINS][MAX_CYCLES];
 
   // CHAIN LIST
   // Each chain starts with a line "chain PORT LENGTH ROOTS", then its flops.
+  // Spare flops are listed by name, spare_<cluster>_dff_<n>.
   task automatic read_chains(input string path, input int base);
     int file;
     int port;
     int flops;
+    int current;
     string line;
+    current = -1;
     file = $fopen(path, "r");
     if (file == 0) begin
       $fatal(1, "scan shift: cannot open %s", path);
@@ -37,6 +41,14 @@ module scan_shift_check #(
           $fatal(1, "scan shift: %s lists chain %0d of %0d flops, outside the ports", path, port, flops);
         end
         length[base + port] = flops;
+        current = base + port;
+      end else if (current >= 0) begin
+        for (int index = 0; index + 6 <= line.len(); index++) begin
+          if (line.substr(index, index + 5) == "spare_") begin
+            spares[current]++;
+            break;
+          end
+        end
       end
     end
     $fclose(file);
@@ -65,6 +77,7 @@ module scan_shift_check #(
     int longest;
     int cycles;
     int flops;
+    int spare_flops;
     int passed;
     int failed;
     int delay;
@@ -74,6 +87,7 @@ module scan_shift_check #(
     scan_in = '0;
     foreach (length[chain]) begin
       length[chain] = 0;
+      spares[chain] = 0;
       checked[chain] = 0;
       wrong[chain] = 0;
     end
@@ -117,13 +131,16 @@ module scan_shift_check #(
     passed = 0;
     failed = 0;
     flops = 0;
+    spare_flops = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       flops += length[chain];
+      spare_flops += spares[chain];
       if (length[chain] == 0) begin
         $display("chain %2d: no chain listed for this port  FAIL", chain);
         failed++;
       end else if (wrong[chain] == 0 && checked[chain] > 0) begin
-        $display("chain %2d: %3d flops, %3d bits out, all correct  pass", chain, length[chain], checked[chain]);
+        $display("chain %2d: %3d flops, %0d spares, %3d bits out, all correct  pass", chain, length[chain], spares[chain],
+                 checked[chain]);
         passed++;
       end else begin
         delay = delay_seen(chain, cycles);
@@ -137,7 +154,8 @@ module scan_shift_check #(
         failed++;
       end
     end
-    $display("scan shift: %0d chains, %0d flops, %0d cycles at the shift clock", CHAINS, flops, cycles);
+    $display("scan shift: %0d chains, %0d flops of which %0d spares, %0d cycles at the shift clock", CHAINS, flops,
+             spare_flops, cycles);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed > 0) begin
       $error("scan shift: %0d broken chains", failed);
