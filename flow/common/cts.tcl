@@ -84,6 +84,13 @@ repair_timing -setup -setup_margin [dict get $routed_setup_margins $::env(TOP)]
 repair_timing -hold -hold_margin $hold_margin
 source flow/common/scan_enable_split.tcl
 detailed_placement
+
+# TIES AGAIN
+# The repairs and legalizations since the place stage have moved some tied
+# cells into other rows, so the ties are shared again from where the cells
+# now stand.
+source flow/common/tie_share.tcl
+detailed_placement
 check_placement -verbose
 
 source flow/common/scan_enable.tcl

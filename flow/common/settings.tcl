@@ -99,6 +99,7 @@ set setup_margin 0.0
 # clean.
 set tie_max_pins 48
 set tie_max_span {eq_lane {row 300.0 macro 10.0} nutria_demod {row 100.0 macro 10.0}}
+set tie_max_wire 400.0                     ;# um of routed wire on one tie net
 # Each cluster holds the cells of a small metal-only change. Clusters are
 # placed so that every register lies within the cover distance of one, which
 # leaves room for legalization inside the plan's 250 um in the lane and 400
@@ -120,6 +121,7 @@ set spare_tie_master sg13g2_tielo
 set spare_cover {eq_lane 220.0 nutria_demod 380.0}
 set spare_share {0.01 0.02}
 set spare_share_limit 0.03                 ;# where the cover needs more than 2%
+set spare_max_spread 100.0                 ;# um, the widest extent of a cluster's cells
 
 # CLOCK TREE AND GLOBAL ROUTE REPAIR
 # The top keeps setup margin from the clock tree on, because its arithmetic

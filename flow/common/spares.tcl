@@ -372,7 +372,50 @@ foreach centre $centres {
 }
 
 # LEGALIZED, THEN FIXED
+# The legalizer can scatter a cluster whose centre lies in a narrow band of
+# rows, once as far as across an SRAM row. Such a cluster is put together
+# again at the median of its cells and legalized once more.
+proc cluster_spread {insts} {
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    lassign [spare_centre $inst] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set middle [expr {[llength $xs] / 2}]
+  return [list [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}] \
+    [lindex $xs $middle] [lindex $ys $middle]]
+}
+
 detailed_placement
+set max_spread [expr {$spare_max_spread * $dbu}]
+for {set round 0} {$round < 2} {incr round} {
+  set spread_clusters 0
+  for {set index 0} {$index < $cluster} {incr index} {
+    set insts [lsearch -all -inline -glob [lmap inst $spare_insts {$inst getName}] spare_c${index}_*]
+    set insts [lmap name $insts {$block findInst $name}]
+    lassign [cluster_spread $insts] spread x y
+    if {$spread <= $max_spread} {
+      continue
+    }
+    incr spread_clusters
+    puts [format "spares: cluster %d spread over %.0f um, gathered at (%.0f %.0f)" $index [expr {$spread / $dbu}] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    foreach inst $insts {
+      $inst setLocation $x [expr {$y - $y % int(round($row_height * $dbu))}]
+    }
+  }
+  if {$spread_clusters == 0} {
+    break
+  }
+  if {$round == 1} {
+    error "spares: $spread_clusters clusters still spread over more than $spare_max_spread um"
+  }
+  detailed_placement
+}
 foreach inst $spare_insts {
   set name [$inst getName]
   set master [[$inst getMaster] getName]

@@ -2,7 +2,9 @@
 # Tied pins of one macro, or of the cells of one row, share a tie cell, up to
 # tie_max_pins pins over the span that tie_max_span gives a row or a macro. The
 # new nets are kept from repair, which would give each pin a tie of its own.
-# Ties of spare clusters and ties that drive a port stay as they are.
+# Ties of spare clusters and ties that drive a port stay as they are. The
+# place stage shares the ties of synthesis, and the clock tree stage shares
+# them again, once its moves have taken cells into other rows.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -98,6 +100,29 @@ proc tie_position {key segment} {
   return [list $x $y]
 }
 
+# The old ties, the buffers behind them and their nets go first, so that
+# their names are free when the ties are shared again at a later stage.
+set old_ties 0
+set old_nets {}
+foreach inst $old_cells {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    incr old_ties
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $old_nets} {
+      lappend old_nets $net
+    }
+  }
+}
+foreach net $old_nets {
+  $net setDoNotTouch 0
+  odb::dbNet_destroy $net
+}
+foreach inst $old_cells {
+  odb::dbInst_destroy $inst
+}
+
 set new_ties 0
 set pins 0
 dict for {key members} $groups {
@@ -126,31 +151,13 @@ dict for {key members} $groups {
     set net [odb::dbNet_create $block ${name}_net]
     [$tie findITerm [expr {$level eq "hi" ? "L_HI" : "L_LO"}]] connect $net
     foreach member $segment {
-      set iterm [lindex $member 2]
-      $iterm disconnect
-      $iterm connect $net
+      [lindex $member 2] connect $net
       incr pins
     }
     incr new_ties
   }
 }
 
-set old_ties 0
-foreach inst $old_cells {
-  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
-    incr old_ties
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      $iterm disconnect
-      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        odb::dbNet_destroy $net
-      }
-    }
-  }
-  odb::dbInst_destroy $inst
-}
 if {$new_ties > 0} {
   set_dont_touch [get_nets tie_*_net]
 }
