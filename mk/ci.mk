@@ -110,20 +110,25 @@ lane-check-placed-bad: $(LANE)/$(PLACED_STAGE).odb
 	$(call expect_placed_fault,supply,$(PLACED_BAD)/supply.def,$(LANE_SDC),^FAIL supply pin .*/VDD is not connected)
 
 # FLOORPLAN CHECK
-# Utilization, keep-outs, pin sides, scan chains and routing layers of the lane after stitching.
+# Utilization, keep-outs, pin sides, scan chains, routing layers and spares of the lane after stitching. The
+# spares are judged against the list that the place stage wrote.
 FLOORPLAN_STAGE ?= 5_place
 FLOORPLAN_DEF = $(LANE)/$(FLOORPLAN_STAGE).def
 FLOORPLAN_BAD := $(LAYOUT_CHECKS)/floorplan_bad
+LANE_SPARES = $(LANE)/spares.txt
 
 lane-check-floorplan: $(LANE)/$(FLOORPLAN_STAGE).odb
 	@mkdir -p $(LAYOUT_CHECKS)/floorplan
-	env $(LANE_ENV) DEF=$(FLOORPLAN_DEF) $(PNR) scripts/check_floorplan.tcl > $(LAYOUT_CHECKS)/floorplan/lane.log 2>&1; status=$$?; \
+	env $(LANE_ENV) DEF=$(FLOORPLAN_DEF) SPARE_LIST=$(LANE_SPARES) $(PNR) scripts/check_floorplan.tcl \
+	  > $(LAYOUT_CHECKS)/floorplan/lane.log 2>&1; status=$$?; \
 	  $(LAYOUT_CHECK_RESULTS) $(LAYOUT_CHECKS)/floorplan/lane.log || tail -20 $(LAYOUT_CHECKS)/floorplan/lane.log; exit $$status
 
 # The check must fail on a reserved Metal5 track whose blockage moved to Metal4, on a chain cut at its first
-# scan input, and on in_valid moved to the west edge. Utilization and routing layers have no bad input.
+# scan input, on in_valid moved to the west edge, on a spare removed, moved by ten sites, resized or left
+# free to move, and on a missing spare list. Utilization and routing layers have no bad input.
+# $(1) case, $(2) DEF, $(3) expected message, $(4) spare list
 define expect_floorplan_fault
-env $(LANE_ENV) DEF=$(2) $(PNR) scripts/check_floorplan.tcl > $(FLOORPLAN_BAD)/$(1).log 2>&1; \
+env $(LANE_ENV) DEF=$(2) SPARE_LIST=$(or $(4),$(LANE_SPARES)) $(PNR) scripts/check_floorplan.tcl > $(FLOORPLAN_BAD)/$(1).log 2>&1; \
   if [ $$? -eq 0 ]; then echo "check_floorplan passed the $(1) case"; exit 1; fi
 @grep '^FAIL' $(FLOORPLAN_BAD)/$(1).log | head -5
 @grep -Eq '$(3)' $(FLOORPLAN_BAD)/$(1).log || { echo "check_floorplan: no '$(3)' in the $(1) case"; tail -20 $(FLOORPLAN_BAD)/$(1).log; exit 1; }
@@ -134,6 +139,15 @@ lane-check-floorplan-bad: $(LANE)/$(FLOORPLAN_STAGE).odb
 	sed '0,/LAYER Metal5 RECT/s//LAYER Metal4 RECT/' $(FLOORPLAN_DEF) > $(FLOORPLAN_BAD)/keep_out.def
 	sed '0,/( [^ ()]* SCD ) /s///' $(FLOORPLAN_DEF) > $(FLOORPLAN_BAD)/chain.def
 	sed '/^    - in_valid + NET/,/FIXED/s/+ FIXED ( [0-9]* [0-9]* ) N/+ FIXED ( 0 100000 ) E/' $(FLOORPLAN_DEF) > $(FLOORPLAN_BAD)/pin_side.def
+	sed -e '/^    - spare_c0_nand2_0 /d' -e 's/( spare_c0_nand2_0 [A-Z0-9_]* ) //g' $(FLOORPLAN_DEF) > $(FLOORPLAN_BAD)/spare_removed.def
+	awk '$$2 == "spare_c0_inv_0" && $$5 == "FIXED" { $$7 += 4800 } { print }' $(FLOORPLAN_DEF) > $(FLOORPLAN_BAD)/spare_moved.def
+	sed '/^    - spare_c0_buf_0 /s/ sg13g2_buf_2 / sg13g2_buf_4 /' $(FLOORPLAN_DEF) > $(FLOORPLAN_BAD)/spare_resized.def
+	sed '/^    - spare_c0_xor2_0 /s/ + FIXED / + PLACED /' $(FLOORPLAN_DEF) > $(FLOORPLAN_BAD)/spare_placed.def
 	$(call expect_floorplan_fault,keep_out,$(FLOORPLAN_BAD)/keep_out.def,^FAIL 1 of [0-9]+ reserved Metal5 tracks have no blockage)
 	$(call expect_floorplan_fault,chain,$(FLOORPLAN_BAD)/chain.def,^FAIL chain [0-9]+ ends at nothing after [0-9]+ flops)
 	$(call expect_floorplan_fault,pin_side,$(FLOORPLAN_BAD)/pin_side.def,^FAIL in_valid is on the west side$(comma) not the south)
+	$(call expect_floorplan_fault,spare_removed,$(FLOORPLAN_BAD)/spare_removed.def,^FAIL spare spare_c0_nand2_0 is missing)
+	$(call expect_floorplan_fault,spare_moved,$(FLOORPLAN_BAD)/spare_moved.def,^FAIL spare spare_c0_inv_0 moved to )
+	$(call expect_floorplan_fault,spare_resized,$(FLOORPLAN_BAD)/spare_resized.def,^FAIL spare spare_c0_buf_0 is sg13g2_buf_4$(comma) listed as sg13g2_buf_2)
+	$(call expect_floorplan_fault,spare_placed,$(FLOORPLAN_BAD)/spare_placed.def,^FAIL spare spare_c0_xor2_0 is PLACED$(comma) not fixed)
+	$(call expect_floorplan_fault,spare_list,$(FLOORPLAN_DEF),^FAIL spare list .*absent_spares.txt. is missing,$(FLOORPLAN_BAD)/absent_spares.txt)

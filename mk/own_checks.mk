@@ -10,7 +10,7 @@ RULES_STAGE ?= $(FINAL_STAGE)
 RULES := $(OWN_CHECKS)/rules
 RULES_SCRIPT := scripts/rules_report/rules_report.tcl
 RULES_CASES := tests/cases/rules
-RULES_RESULTS = grep -E '^(clock layers|reserved tracks|padding|rules report):'
+RULES_RESULTS = grep -E '^(clock layers|reserved tracks|padding|ties|rules report):'
 LANE_RULES_ENV = MACRO_LEFS="$(SRAM)" MACRO_LIBS="$(SRAM_LIB)_slow_1p08V_125C.lib" SDC=$(LANE_SDC)
 DEMOD_RULES_ENV = MACRO_LEFS="$(SRAM) $(LANE)/eq_lane.lef" \
   MACRO_LIBS="$(SRAM_LIB)_slow_1p08V_125C.lib $(LANE)/eq_lane_slow.lib" SDC=$(DEMOD_SDC)
@@ -34,9 +34,11 @@ rules-report:
 	exit $$status
 
 # Each bad case must fail on its own rule alone, and the clean case must pass.
-# A DEF with an unknown master must stop the report at its reader.
+# The two tie cases must fail for the pin count and the wire length of the
+# tie that each adds. A DEF with an unknown master must stop the report at
+# its reader.
 RULES_CASE_ENV = MACRO_LEFS= MACRO_LIBS= SDC=$(RULES_CASES)/rules.sdc
-RULES_BAD_CASES = clock_below_metal4:clock_layers padding:padding reserved_track:reserved_tracks
+RULES_BAD_CASES = clock_below_metal4:clock_layers padding:padding reserved_track:reserved_tracks tie_pins:ties tie_wire:ties
 
 rules-report-bad:
 	@mkdir -p $(RULES)
@@ -52,6 +54,8 @@ rules-report-bad:
 	  grep -q "^$$rule: FAIL" $(RULES)/$$name.log || { echo "rules report: $$name.def did not fail on $$rule"; exit 1; }; \
 	  grep -q "^rules report: FAIL ($$rule) " $(RULES)/$$name.log || { echo "rules report: $$name.def failed on more than $$rule"; exit 1; }; \
 	done
+	grep '^  tie tie_hi_0 sg13g2_tiehi: 49 pins, .*at fault: pins$$' $(RULES)/tie_pins.log
+	grep '^  tie tie_lo_0 sg13g2_tielo: 3 pins, .*at fault: wire$$' $(RULES)/tie_wire.log
 	sed '0,/ sg13g2_buf_4 /s// sg13g2_no_such_cell /' $(RULES_CASES)/clean.def > $(RULES)/unknown_master.def
 	if env $(RULES_CASE_ENV) LAYOUT=$(RULES)/unknown_master.def REPORT=$(RULES)/unknown_master.rpt \
 	  $(PNR) $(RULES_SCRIPT) > $(RULES)/unknown_master.log 2>&1; then \
@@ -224,13 +228,14 @@ signoff-idle:
 # Utilization and channel widths are judged on the final layouts. The rows
 # are sized for the utilization after the clock tree and repair, so the
 # placed top lies below it (48.9% against 53% in the top's placed layout).
+# The spares are judged against the list that each level's place stage wrote.
 signoff-floorplan:
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	env $(LANE_ENV) DEF=$(LANE)/$(FLOORPLAN_CHECK_STAGE).def $(PNR) scripts/check_floorplan.tcl \
+	env $(LANE_ENV) DEF=$(LANE)/$(FLOORPLAN_CHECK_STAGE).def SPARE_LIST=$(LANE)/spares.txt $(PNR) scripts/check_floorplan.tcl \
 	  > $(SIGNOFF_LOGS)/floorplan_lane.log 2>&1 || status=1; \
 	tail -1 $(SIGNOFF_LOGS)/floorplan_lane.log; \
-	env $(DEMOD_ENV) DEF=$(DEMOD)/$(FLOORPLAN_CHECK_STAGE).def $(PNR) scripts/check_floorplan.tcl \
+	env $(DEMOD_ENV) DEF=$(DEMOD)/$(FLOORPLAN_CHECK_STAGE).def SPARE_LIST=$(DEMOD)/spares.txt $(PNR) scripts/check_floorplan.tcl \
 	  > $(SIGNOFF_LOGS)/floorplan_demod.log 2>&1 || status=1; \
 	tail -1 $(SIGNOFF_LOGS)/floorplan_demod.log; \
 	exit $$status

@@ -2,7 +2,7 @@
 # Utilization is standard-cell area over the rows left for standard cells.
 set utilization_target [dict create eq_lane 0.58 nutria_demod 0.53]
 set utilization_below 0.04                 ;# a floorplan this much looser wastes area
-set utilization_above 0.02                 ;# buffers of the placer's timing repair
+set utilization_above 0.02                 ;# buffers of the placer's timing repair, before routing
 set least_halo 10.0
 set widest_lane_channel 40.0
 set top_layer [dict create eq_lane Metal5 nutria_demod TopMetal1]
@@ -10,6 +10,7 @@ set chip_layer TopMetal2
 set chain_length 600
 set chains [dict create eq_lane {clk 8} nutria_demod {clk 14 hclk 2}]
 set hclk_chains {14 15}
+set spare_reach [dict create eq_lane 250.0 nutria_demod 400.0]   ;# register to a full cluster's centre
 
 # LAYOUT AND FLOW SETTINGS
 source flow/common/settings.tcl
@@ -46,13 +47,15 @@ if {![dict exists $utilization_target $top]} {
 }
 
 # UTILIZATION
+# Spare cells count whatever their class, so the spare diodes count too.
 set macros {}
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     lappend macros $inst
-  } elseif {[$master isCore] && [$master getType] ni {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
+  } elseif {[$master isCore] && ([$master getType] ni {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}
+      || [string match spare_* [$inst getName]])} {
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
 }
@@ -66,11 +69,29 @@ set setting [expr {$top eq "eq_lane" ? $lane_utilization : $top_utilization}]
 if {$setting != $target} {
   fault "the flow sizes $top at [expr {100 * $setting}]%, not [expr {100 * $target}]%"
 }
-set utilization [expr {$row_area > 0 ? $cell_area / $row_area : 1.0}]
-if {$utilization > $target + $utilization_above || $utilization < $target - $utilization_below} {
-  fault [format "utilization %.1f%%, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $target}]]
+
+# The target is a ceiling for a routed layout, which holds the clock tree and
+# every repair. A layout without signal wires keeps the margin for the
+# placer's repair buffers, because the placed lane already lies at the target.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
 }
-puts [format "utilization: %.0f um2 of cells in %.0f um2 of rows, %.1f%%" $cell_area $row_area [expr {100 * $utilization}]]
+set ceiling [expr {$routed ? $target : $target + $utilization_above}]
+set stage [expr {$routed ? "routed" : "placed"}]
+set utilization [expr {$row_area > 0 ? $cell_area / $row_area : 1.0}]
+if {$utilization > $ceiling} {
+  fault [format "utilization %.1f%% over the ceiling of %.0f%% for a %s layout" \
+    [expr {100 * $utilization}] [expr {100 * $ceiling}] $stage]
+} elseif {$utilization < $target - $utilization_below} {
+  fault [format "utilization %.1f%% under the target of %.0f%% by more than %.0f points" \
+    [expr {100 * $utilization}] [expr {100 * $target}] [expr {100 * $utilization_below}]]
+}
+puts [format "utilization: %.0f um2 of cells in %.0f um2 of rows, %.1f%%, ceiling %.0f%% for a %s layout" \
+  $cell_area $row_area [expr {100 * $utilization}] [expr {100 * $ceiling}] $stage]
 
 # KEEP-OUTS
 if {$macro_halo < $least_halo} {
@@ -455,6 +476,189 @@ foreach net [$block getNets] {
   }
 }
 puts "routing layers: up to [dict get $top_layer $top], flow setting $settings_layers"
+
+# SPARES
+# The spare list is written when the clusters are made. Every spare must
+# stand where the list puts it, as the same master and fixed, and every
+# cluster must hold the whole mix and its own tie cell.
+set mix [dict create tie [list $spare_tie_master 1]]
+foreach {kind master count} $spare_mix {
+  dict set mix $kind [list $master $count]
+}
+set listed [dict create]
+set spare_list [expr {[info exists ::env(SPARE_LIST)] ? $::env(SPARE_LIST) : ""}]
+if {$spare_list eq "" || ![file isfile $spare_list]} {
+  fault "spare list '$spare_list' is missing"
+} else {
+  set channel [open $spare_list]
+  set number 0
+  foreach line [split [read $channel] "\n"] {
+    incr number
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^([0-9]+) (spare_c([0-9]+)_([a-z0-9]+)_[0-9]+) (\S+) (-?[0-9]+) (-?[0-9]+) (\S+)$} $line \
+        -> cluster name name_cluster kind master x y orient] || $cluster != $name_cluster || ![dict exists $mix $kind]} {
+      fault "spare list line $number is not a known spare: $line"
+      continue
+    }
+    dict set listed $name [list $cluster $master $x $y $orient]
+  }
+  close $channel
+  if {[dict size $listed] == 0} {
+    fault "spare list $spare_list is empty"
+  }
+}
+
+dict for {name entry} $listed {
+  lassign $entry cluster master x y orient
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    fault "spare $name is missing"
+    continue
+  }
+  set placed_master [[$inst getMaster] getName]
+  if {$placed_master ne $master} {
+    fault "spare $name is $placed_master, listed as $master"
+  }
+  lassign [$inst getLocation] placed_x placed_y
+  if {$placed_x != $x || $placed_y != $y || [$inst getOrient] ne $orient} {
+    fault [format "spare %s moved to (%.2f %.2f) %s, listed at (%.2f %.2f) %s" $name \
+      [um $placed_x] [um $placed_y] [$inst getOrient] [um $x] [um $y] $orient]
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    fault "spare $name is [$inst getPlacementStatus], not fixed"
+  }
+}
+
+# Clusters are counted on the layout, with the box of their cells.
+set level_cells 0
+set spare_cells 0
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  incr level_cells
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  incr spare_cells
+  if {![dict exists $listed $name]} {
+    fault "$name is not in the spare list"
+  }
+  if {![regexp {^spare_c([0-9]+)_([a-z0-9]+)_[0-9]+$} $name -> cluster kind]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {![dict exists $clusters $cluster]} {
+    dict set clusters $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lassign [dict get $clusters $cluster] x0 y0 x1 y1
+  dict set clusters $cluster [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+    [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  dict incr kinds($cluster) $kind
+}
+dict for {name entry} $listed {
+  if {![dict exists $clusters [lindex $entry 0]]} {
+    dict set clusters [lindex $entry 0] {}
+  }
+}
+
+puts "spare clusters, cells by kind on the layout, centre and size of their box in um"
+set header [format "  %7s %9s %9s %7s %7s" cluster x y width height]
+foreach kind [dict keys $mix] {
+  append header [format " %[expr {max(3, [string length $kind])}]s" $kind]
+}
+puts $header
+set full {}
+set diodes {}
+foreach cluster [lsort -integer [dict keys $clusters]] {
+  set box [dict get $clusters $cluster]
+  if {[llength $box] == 0} {
+    set row [format "  %7d %9s %9s %7s %7s" $cluster - - - -]
+  } else {
+    lassign $box x0 y0 x1 y1
+    set centre [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    set row [format "  %7d %9.2f %9.2f %7.2f %7.2f" $cluster [um [lindex $centre 0]] [um [lindex $centre 1]] \
+      [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]]]
+  }
+  set complete 1
+  dict for {kind entry} $mix {
+    set count 0
+    if {[info exists kinds($cluster)] && [dict exists $kinds($cluster) $kind]} {
+      set count [dict get $kinds($cluster) $kind]
+    }
+    append row [format " %[expr {max(3, [string length $kind])}]d" $count]
+    if {$count != [lindex $entry 1]} {
+      fault "spare cluster $cluster holds $count $kind cells, not [lindex $entry 1]"
+      set complete 0
+    }
+    if {$kind eq "diode"} {
+      lappend diodes "c$cluster $count"
+    }
+  }
+  if {$complete} {
+    lappend full [list $cluster $centre]
+  } else {
+    append row "  incomplete"
+  }
+  puts $row
+}
+puts "spares: [dict size $clusters] clusters, [llength $full] full, $spare_cells spare cells on the layout,\
+  [dict size $listed] in [file tail $spare_list]"
+puts "spare diodes: [join $diodes {, }]"
+puts [format "spare share: %d of %d cells, %.2f%%" $spare_cells $level_cells \
+  [expr {$level_cells > 0 ? 100.0 * $spare_cells / $level_cells : 0.0}]]
+
+# REACH
+# Functional registers leave out clock gates, lockup latches and the spares.
+set reach [expr {[dict get $spare_reach $top] * $dbu}]
+set registers 0
+set worst_distance -1
+set worst_register ""
+set worst_cluster ""
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if {![$master isCore] || ![$master isSequential] || [string match *lgcp* $master_name]
+      || [string match sg13g2_dllrq* $master_name] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  incr registers
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest inf
+  set nearest_cluster ""
+  foreach cluster $full {
+    lassign [lindex $cluster 1] cx cy
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set nearest_cluster [lindex $cluster 0]
+    }
+  }
+  if {$nearest > $worst_distance} {
+    set worst_distance $nearest
+    set worst_register [$inst getName]
+    set worst_cluster $nearest_cluster
+  }
+}
+if {$registers == 0} {
+  fault "no functional registers to judge the spares' reach"
+} elseif {[llength $full] == 0} {
+  fault "no full spare cluster for $registers registers"
+} else {
+  if {$worst_distance > $reach} {
+    fault [format "register %s lies %.1f um from the nearest full spare cluster (c%s), over %.0f um" \
+      $worst_register [um $worst_distance] $worst_cluster [um $reach]]
+  }
+  puts [format "spare reach: %d registers, the worst %s at %.1f um from cluster %s, limit %.0f um" \
+    $registers $worst_register [um $worst_distance] $worst_cluster [um $reach]]
+}
 
 if {$faults > 0} {
   puts "$faults floorplan faults in [file tail $::env(DEF)]"

@@ -429,6 +429,149 @@ if {$unplaced > 0} {
     0 at fault"
 }
 
+# TIES
+# A tie's wire is summed from point to point along its net's routed paths,
+# because the shapes' boxes carry end extensions and the router's patches.
+proc wire_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set length 0
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    set point [odb::dbWirePath_point_get $path]
+    set x [$point getX]
+    set y [$point getY]
+    while {[$paths getNextShape $path_shape]} {
+      set point [odb::dbWirePathShape_point_get $path_shape]
+      set length [expr {$length + abs([$point getX] - $x) + abs([$point getY] - $y)}]
+      set x [$point getX]
+      set y [$point getY]
+    }
+  }
+  return $length
+}
+
+# The loads of a tie must be pins of one macro, cells of one row or cells of
+# one spare cluster. A row tie's cells may have moved to a neighbouring row
+# after the ties were shared, so they must lie within three adjacent rows.
+# Every tie gets a line in the report, and the log lists the ties at fault.
+set tie_row_band 2
+set row_step [expr {round($row_height * $dbu)}]
+set tie_outputs {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
+set max_wire [expr {round($tie_max_wire * $dbu)}]
+set ties 0
+set tie_pins 0
+set tie_faults 0
+set most_pins 0
+set longest 0
+set fault_kinds [dict create pins 0 wire 0 unrouted 0 loads 0]
+set tie_lines {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![dict exists $tie_outputs $master_name]} {
+    continue
+  }
+  incr ties
+  set faults {}
+  set output [$inst findITerm [dict get $tie_outputs $master_name]]
+  set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+  if {$net eq "NULL"} {
+    set text "[$inst getName] $master_name: no net"
+    lappend faults loads
+  } else {
+    set groups {}
+    set pins 0
+    set row_ys {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $output} {
+        continue
+      }
+      incr pins
+      set load [$iterm getInst]
+      if {[[$load getMaster] isBlock]} {
+        set group "macro [$load getName]"
+      } elseif {[regexp {^spare_c([0-9]+)_} [$load getName] -> cluster]} {
+        set group "spare cluster $cluster"
+      } else {
+        lappend row_ys [[$load getBBox] yMin]
+        continue
+      }
+      if {$group ni $groups} {
+        lappend groups $group
+      }
+    }
+    if {[llength $row_ys] > 0} {
+      set low [tcl::mathfunc::min {*}$row_ys]
+      set high [tcl::mathfunc::max {*}$row_ys]
+      if {$high - $low <= $tie_row_band * $row_step} {
+        lappend groups "rows at [um $low] to [um $high] um"
+      } else {
+        lappend groups "rows at [um $low] um" "rows at [um $high] um"
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      incr pins
+      lappend groups "port [$bterm getName]"
+    }
+    incr tie_pins $pins
+    set most_pins [expr {max($most_pins, $pins)}]
+    set length [wire_length $net]
+    if {$length eq ""} {
+      set wire "no wire"
+      lappend faults unrouted
+    } else {
+      set wire "[um $length] um of wire"
+      set longest [expr {max($longest, $length)}]
+      if {$length > $max_wire} {
+        lappend faults wire
+      }
+    }
+    if {$pins > $tie_max_pins} {
+      lappend faults pins
+    }
+    if {[llength $groups] != 1} {
+      lappend faults loads
+    }
+    set text "[$inst getName] $master_name: $pins pins, $wire, loads on [expr {$pins > 0 ? [join $groups {, }] : {nothing}}]"
+  }
+  if {[llength $faults] > 0} {
+    foreach kind $faults {
+      dict incr fault_kinds $kind
+    }
+    append text ", at fault: [join $faults {, }]"
+    incr tie_faults
+  }
+  lappend tie_lines [list [llength $faults] "  tie $text"]
+}
+line "ties: a tie's wire is the length of its net's routed paths, and its loads must be pins of one macro,\
+  cells within three adjacent rows or cells of one spare cluster, within $tie_max_pins pins and $tie_max_wire um"
+set listed 0
+foreach tie_line $tie_lines {
+  lassign $tie_line fault_count text
+  lappend report $text
+  if {$fault_count > 0 && $listed < $listed_offenders} {
+    puts $text
+    incr listed
+  }
+}
+if {$ties == 0} {
+  line "ties: NOT JUDGED, the layout has no tie cells"
+  lappend failed ties
+} elseif {$tie_faults > 0} {
+  line "ties: FAIL, checked $ties tie cells with $tie_pins pins, $tie_faults at fault:\
+    [dict get $fault_kinds pins] over $tie_max_pins pins, [dict get $fault_kinds wire] over $tie_max_wire um of wire,\
+    [dict get $fault_kinds unrouted] without wire, [dict get $fault_kinds loads] with loads beyond one macro, three rows or one cluster"
+  lappend failed ties
+} else {
+  line "ties: PASS, checked $ties tie cells with $tie_pins pins, at most $most_pins pins and [um $longest] um of wire,\
+    0 at fault"
+}
+
 # VERDICT
 if {[llength $failed] > 0} {
   line "rules report: FAIL ([join $failed {, }]) on [$block getName], $layout"

@@ -21,7 +21,7 @@ VIAS 4 ;
     - via3_case + RECT Metal3 ( -150 -100 ) ( 150 100 ) + RECT Via3 ( -95 -95 ) ( 95 95 ) + RECT Metal4 ( -100 -150 ) ( 100 150 ) ;
     - via4_case + RECT Metal4 ( -100 -150 ) ( 100 150 ) + RECT Via4 ( -95 -95 ) ( 95 95 ) + RECT Metal5 ( -150 -100 ) ( 150 100 ) ;
 END VIAS
-COMPONENTS 14 ;
+COMPONENTS 15 ;
     - root_buf sg13g2_buf_4 + PLACED ( 4800 0 ) N ;
     - leaf_buf_0 sg13g2_buf_2 + PLACED ( 30240 0 ) N ;
     - leaf_buf_1 sg13g2_buf_2 + PLACED ( 30240 7560 ) N ;
@@ -36,6 +36,7 @@ COMPONENTS 14 ;
     - right_gate sg13g2_inv_1 + PLACED ( 31200 15120 ) N ;
     - upper_mux sg13g2_mux4_1 + PLACED ( 0 18900 ) FS ;
     - upper_gate sg13g2_inv_1 + PLACED ( 70560 18900 ) FS ;
+    - tie_lo_0 sg13g2_tielo + PLACED ( 36000 15120 ) N ;
 END COMPONENTS
 PINS 1 ;
     - clk + NET clk + DIRECTION INPUT + USE CLOCK
@@ -86,5 +87,15 @@ NETS 5 ;
     - clk_leaf_1 ( leaf_buf_1 X ) ( reg_2 CLK ) ( reg_3 CLK ) + USE CLOCK ;
     - sel ( sel_drv Y ) ( mux S0 ) ( upper_mux S0 )
       + ROUTED Metal5 ( 6000 16170 ) ( 21000 16170 ) ;
+    - tie_lo_0_net ( tie_lo_0 L_LO ) ( left_gate B ) ( mux A3 ) ( right_gate A )
+      + ROUTED Metal1 ( 37440 16000 ) via1_case
+      NEW Metal2 ( 37440 16000 ) ( * 17010 ) via2_case
+      NEW Metal3 ( 37440 17010 ) ( 17760 * )
+      NEW Metal3 ( 31680 17010 ) via2_case
+      NEW Metal2 ( 31680 17010 ) ( * 16800 ) via1_case
+      NEW Metal3 ( 26400 17010 ) via2_case
+      NEW Metal2 ( 26400 17010 ) ( * 16860 ) via1_case
+      NEW Metal3 ( 17760 17010 ) via2_case
+      NEW Metal2 ( 17760 17010 ) ( * 16800 ) via1_case ;
 END NETS
 END DESIGN
