@@ -47,7 +47,8 @@ while {[llength $queue] > 0} {
 
 # KINDS
 # Clock tree cells are the tree builder's buffers and the flow's SRAM and
-# always-on balance buffers, which all drive clock nets.
+# always-on balance buffers, which all drive clock nets. Buffers and
+# inverters that keep synthesis's names are logic.
 proc kind {inst} {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -77,6 +78,9 @@ proc kind {inst} {
     }
     if {[string match input* $name] || [string match output* $name]} {
       return "port buffers"
+    }
+    if {[string match _* $name]} {
+      return logic
     }
     return "repair buffers"
   }
