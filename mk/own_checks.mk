@@ -81,8 +81,13 @@ FLAT_slow_LIBS = $(SLOW_LIB) $(SRAM_LIB)_slow_1p08V_125C.lib
 FLAT_fast_LIBS = $(FAST_LIB) $(SRAM_LIB)_fast_1p32V_m55C.lib
 FLAT_slow_NAME := slow_1p08V_125C
 FLAT_fast_NAME := fast_1p32V_m40C
-CLOCK_MAX_LATENCY ?= 5.1
+# Release 1.2 holds the insertion delay 0.25 ns inside the specification's
+# 5.1 ns. The SRAM lead is scheduled at 1.6 ns within 0.1 ns on the mean,
+# and every SRAM pin's lead must lie within the bounds that the plan derives
+# from input hold and setup ("Timing budgets").
+CLOCK_MAX_LATENCY ?= 4.85
 CLOCK_MAX_SKEW ?= 0.7
+CLOCK_MEMORY_LEAD ?= 1.6 0.1 1.37 3.6
 CLOCK_BANK_REGISTERS := u_bank_array.*
 
 ifeq ($(FLAT_PARASITICS),signoff)
@@ -113,8 +118,8 @@ flat_env = CORNER=$(1) LEFS="$(FLAT_LEFS)" LIBS="$(FLAT_$(1)_LIBS)" TOP=nutria_d
   LANE_SPEF=$(call FLAT_LANE_SPEF,$(1)) TOP_SPEF=$(call FLAT_TOP_SPEF,$(1)) SDC=$(FLAT_SDC) \
   CLOCK_TREE=$(FLAT_CLOCK_TREE) UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX)
 CLOCK_ENV = CHECK="clock tree" CLOCK=clk BANK_REGISTERS='$(CLOCK_BANK_REGISTERS)' \
-  MAX_LATENCY=$(CLOCK_MAX_LATENCY) MAX_SKEW=$(CLOCK_MAX_SKEW)
-FLAT_RESULTS = grep -E '^(parasitics|clock gates at [a-z]+|(setup|hold) at [a-z]+|registers|insertion delay|earliest register|skew|bank registers|memory clock pins|memory clock offset|flat timing|clock tree):'
+  MAX_LATENCY=$(CLOCK_MAX_LATENCY) MAX_SKEW=$(CLOCK_MAX_SKEW) MEMORY_LEAD='$(CLOCK_MEMORY_LEAD)'
+FLAT_RESULTS = grep -E '^(parasitics|clock gates at [a-z]+|(setup|hold) at [a-z]+|registers|insertion delay|earliest register|skew|bank registers|memory clock pins|memory clock offset|memory clock lead|flat timing|clock tree):'
 
 flat-placed-parasitics:
 	@mkdir -p $(FLAT)/placed
@@ -160,13 +165,17 @@ flat-timing-bad:
 	$(call flat_fails,flat_timing,slow,$(FLAT)/bad/no_lane_spef.log,CHECK="flat timing" SIDE=max LANE_SPEF=$(FLAT)/bad/absent.spef,^flat timing: FAIL at slow. cannot read .*absent.spef)
 	$(call flat_fails,flat_timing,slow,$(FLAT)/bad/top_spef_in_lanes.log,CHECK="flat timing" SIDE=max LANE_SPEF=$(call FLAT_TOP_SPEF,slow),^flat timing: FAIL at slow. read_spef )
 
-# A lane netlist with its ports alone must stop the check at the link.
+# A lane netlist with its ports alone must stop the check at the link, and
+# a latency limit or an SRAM lead bound that the layout cannot meet must fail
+# it.
 clock-check-bad:
 	@mkdir -p $(FLAT)/bad
 	awk '/^module /{header=1} header{print} header && /\);/{header=0; ports=1; next} ports && /^ *(input|output|inout) /{print} \
 	  END{print "endmodule"}' $(FLAT_LANE_NETLIST) > $(FLAT)/bad/lane_ports.v
 	$(call flat_fails,clock_tree,slow,$(FLAT)/bad/no_lane_netlist.log,$(CLOCK_ENV) LANE_NETLIST=$(FLAT)/bad/absent.v,^clock tree: FAIL at slow. cannot read .*absent.v)
 	$(call flat_fails,clock_tree,slow,$(FLAT)/bad/lane_ports.log,$(CLOCK_ENV) LANE_NETLIST=$(FLAT)/bad/lane_ports.v,^clock tree: FAIL at slow. link_design )
+	$(call flat_fails,clock_tree,slow,$(FLAT)/bad/latency.log,$(CLOCK_ENV) MAX_LATENCY=1.0,^clock tree: FAIL at slow. insertion delay )
+	$(call flat_fails,clock_tree,slow,$(FLAT)/bad/memory_lead.log,$(CLOCK_ENV) MEMORY_LEAD='1.6 0.1 1.9 3.6',^clock tree: FAIL at slow. memory clock lead .* by pin)
 
 # SIGN-OFF
 # Both levels are built through the final stage, sign-off runs whole on each,

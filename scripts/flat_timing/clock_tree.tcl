@@ -106,9 +106,11 @@ if {$skew > $::env(MAX_SKEW)} {
 }
 
 # MEMORY CLOCK OFFSET
-# The offset is reported, not judged. It is the memory pins' latency less
-# the mean latency of the bank registers, negative when the memories are
-# clocked early.
+# The offset is the memory pins' latency less the mean latency of the bank
+# registers, negative when the memories are clocked early. At the slow
+# corner MEMORY_LEAD gives the scheduled lead, its tolerance on the mean and
+# the bounds of every pin's lead, all in ns; at the fast corner the offset
+# is only reported.
 if {[llength $memory_latency] == 0 || [llength $bank_latency] == 0} {
   lappend failures "no memory clock pins or bank registers to compare"
 } else {
@@ -120,6 +122,20 @@ if {[llength $memory_latency] == 0 || [llength $bank_latency] == 0} {
     [lindex $memory_low 1] [lindex $memory_high 1] $memory_mean]
   puts [format "memory clock offset: %.3f ns on the mean, %.3f to %.3f ns by pin, against the bank registers" \
     [expr {$memory_mean - $bank_mean}] [expr {[lindex $memory_low 1] - $bank_mean}] [expr {[lindex $memory_high 1] - $bank_mean}]]
+  if {$corner eq "slow" && [info exists ::env(MEMORY_LEAD)]} {
+    lassign $::env(MEMORY_LEAD) lead tolerance least most
+    set mean_lead [expr {$bank_mean - $memory_mean}]
+    set shortest [expr {$bank_mean - [lindex $memory_high 1]}]
+    set longest [expr {$bank_mean - [lindex $memory_low 1]}]
+    puts [format "memory clock lead: %.3f ns on the mean, %.3f to %.3f ns by pin, against %.2f within %.2f and %.2f to %.2f by pin" \
+      $mean_lead $shortest $longest $lead $tolerance $least $most]
+    if {abs($mean_lead - $lead) > $tolerance} {
+      lappend failures [format "memory clock lead %.3f ns on the mean" $mean_lead]
+    }
+    if {$shortest < $least || $longest > $most} {
+      lappend failures [format "memory clock lead %.3f to %.3f ns by pin" $shortest $longest]
+    }
+  }
 }
 
 # VERDICT
