@@ -152,10 +152,10 @@ set sram_clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set sram_clock_delay_buffer sg13g2_buf_4              ;# about 0.14 ns at the slow corner
 # Hold is repaired with this margin on estimated wires. The top's routed
 # repair works to 0.05 ns on extracted wires, and its 0.1 ns before that
-# left 9,157 hold buffers, 69,023 um2 or 8% of its cells, most of them on
-# shift paths between gated branches; at 0.05 ns the top comes within its
-# utilization. The lane keeps 0.1 ns, since its flat hold across the lane
-# boundary is the tighter.
+# left 9,157 hold buffers, 69,023 um2 or 8% of its cells, many of them in
+# chains on the shift paths between the LLR stage's gated entries. The
+# lane keeps 0.1 ns, since its flat hold across the lane boundary is the
+# tighter.
 set hold_margins {eq_lane 0.1 nutria_demod 0.05}
 set scan_enable_fanout 8
 set scan_enable_buffer sg13g2_buf_4
