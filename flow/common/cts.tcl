@@ -9,8 +9,12 @@ if {[info exists ::env(PNR_SETTINGS)]} {
 
 # IDLE GATE
 # The idle gate goes to the row nearest the clock pin, so that its clock
-# pin is early and the whole core tree is built below it.
+# pin is early and the whole core tree is built below it. Once legalized it
+# is fixed there: the timing repair moves cells off the rails that sag
+# most, and in one layout it took the gate 900 um into the core, with the
+# core's whole tree behind it.
 set block [ord::get_db_block]
+set idle_gates {}
 foreach inst [$block getInsts] {
   if {![string match $idle_gate_instance [$inst getName]] || ![string match *lgcp* [[$inst getMaster] getName]]} {
     continue
@@ -21,9 +25,13 @@ foreach inst [$block getInsts] {
   set y [expr {min(max([$core yMin], [$pin_box yMin]), [$core yMax])}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  lappend idle_gates $inst
   puts "idle gate: [$inst getName] moved beside the clock pin"
 }
 detailed_placement
+foreach inst $idle_gates {
+  $inst setPlacementStatus FIRM
+}
 
 # CLOCK TREE
 # Nets above the leaves keep to Metal4 and Metal5. Leaf nets may use the
