@@ -89,7 +89,7 @@ detailed_placement
 # Hold is met at the fast corner with margin, which the SRAM inputs need.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin [dict get $routed_setup_margins $::env(TOP)]
-repair_timing -hold -hold_margin [dict get $hold_margins $::env(TOP)]
+repair_timing -hold -hold_margin $hold_margin
 source flow/common/scan_enable_split.tcl
 detailed_placement
 

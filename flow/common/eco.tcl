@@ -87,45 +87,52 @@ proc wire_crossing {net y} {
   }
   return ""
 }
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] || [string match RM_IHPSG13_* [$master getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+proc buffer_block_outputs {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffered 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match RM_IHPSG13_* [$master getName]]} {
       continue
     }
-    set pin [[$iterm getMTerm] getName]
-    if {![dict exists $output_limits $pin]} {
-      error "block outputs: no max_capacitance for [$master getName]/$pin in the slow views"
-    }
-    set limit [dict get $output_limits $pin]
-    if {[get_property [get_nets [$net getName]] capacitance] > $limit * (1.0 - $eco_limit_margin / 100.0)} {
-      set pin_box [$iterm getBBox]
-      set row ""
-      foreach box $sram_boxes {
-        if {[$box yMax] < [$pin_box yMin] && ($row eq "" || [$box yMax] > [$row yMax])} {
-          set row $box
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      if {![dict exists $::output_limits $pin]} {
+        error "block outputs: no max_capacitance for [$master getName]/$pin in the slow views"
+      }
+      set limit [dict get $::output_limits $pin]
+      if {[get_property [get_nets [$net getName]] capacitance] > $limit * (1.0 - $::eco_limit_margin / 100.0)} {
+        set pin_box [$iterm getBBox]
+        set row ""
+        foreach box $::sram_boxes {
+          if {[$box yMax] < [$pin_box yMin] && ($row eq "" || [$box yMax] > [$row yMax])} {
+            set row $box
+          }
         }
+        if {$row eq ""} {
+          error "block outputs: no SRAM row under [$inst getName]/$pin"
+        }
+        set x_exit [wire_crossing $net [$row yMin]]
+        if {$x_exit eq ""} {
+          error "block outputs: the wire of [$net getName] does not come out below the SRAM row under [$inst getName]/$pin"
+        }
+        set exit [expr {[$row yMin] - round($::macro_halo * $dbu)}]
+        insert_buffer -net [$net getName] -buffer_cell $::block_output_buffer \
+          -location [list [expr {double($x_exit) / $dbu}] [expr {double($exit) / $dbu}]] \
+          -buffer_name block_output_buffer -net_name block_output_net
+        puts [format "block outputs: %s/%s buffered at %.1f %.1f" [$inst getName] $pin [expr {double($x_exit) / $dbu}] [expr {double($exit) / $dbu}]]
+        incr buffered
       }
-      if {$row eq ""} {
-        error "block outputs: no SRAM row under [$inst getName]/$pin"
-      }
-      set x_exit [wire_crossing $net [$row yMin]]
-      if {$x_exit eq ""} {
-        error "block outputs: the wire of [$net getName] does not come out below the SRAM row under [$inst getName]/$pin"
-      }
-      set exit [expr {[$row yMin] - round($macro_halo * $dbu)}]
-      insert_buffer -net [$net getName] -buffer_cell $block_output_buffer \
-        -location [list [expr {double($x_exit) / $dbu}] [expr {double($exit) / $dbu}]] \
-        -buffer_name block_output_buffer -net_name block_output_net
-      puts [format "block outputs: %s/%s buffered at %.1f %.1f" [$inst getName] $pin [expr {double($x_exit) / $dbu}] [expr {double($exit) / $dbu}]]
-      incr block_outputs
     }
   }
+  return $buffered
 }
+set block_outputs [buffer_block_outputs]
 puts "block outputs: $block_outputs buffers where the wires of outputs over the margin of their limit leave the SRAM row"
 
 unset_case_analysis [get_ports {test_mode scan_en}]
@@ -144,6 +151,19 @@ if {[check_antennas] > 0} {
   source flow/common/scan_enable_split.tcl
   detailed_placement
   global_route -end_incremental
+  detailed_route -output_drc $drc_report -verbose 1
+}
+# BLOCK OUTPUTS, ROUTED
+# The route above can take a lane output's wire a longer way than it had
+# when the outputs were measured, so they are measured once more on the
+# new wires, and any output now over its margin is buffered and routed.
+source flow/common/parasitics.tcl
+global_route -start_incremental
+set late_outputs [buffer_block_outputs]
+puts "block outputs: $late_outputs more buffers after the route"
+detailed_placement
+global_route -end_incremental
+if {$late_outputs > 0} {
   detailed_route -output_drc $drc_report -verbose 1
 }
 check_routes $drc_report

@@ -36,7 +36,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin [dict get $routed_setup_margins $::env(TOP)]
-repair_timing -hold -hold_margin [dict get $hold_margins $::env(TOP)]
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 

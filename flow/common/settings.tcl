@@ -150,13 +150,9 @@ set macro_clock_buffer sg13g2_buf_16
 set sram_clock_max_skew 0.1
 set sram_clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set sram_clock_delay_buffer sg13g2_buf_4              ;# about 0.14 ns at the slow corner
-# Hold is repaired with this margin on estimated wires. The top's routed
-# repair works to 0.05 ns on extracted wires, and its 0.1 ns before that
-# left 9,157 hold buffers, 69,023 um2 or 8% of its cells, many of them in
-# chains on the shift paths between the LLR stage's gated entries. The
-# lane keeps 0.1 ns, since its flat hold across the lane boundary is the
-# tighter.
-set hold_margins {eq_lane 0.1 nutria_demod 0.05}
+# Hold is repaired with this margin on estimated wires. A trial at 0.05 ns
+# at the top left the flat hold at the LLR output ports at -0.004 ns.
+set hold_margin 0.1
 set scan_enable_fanout 8
 set scan_enable_buffer sg13g2_buf_4
 
