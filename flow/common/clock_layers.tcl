@@ -51,7 +51,8 @@ keep_nets_on_layers $clock_trunk_layers $trunk_nets
 puts "clock trunks: [llength $trunk_nets] nets on $clock_trunk_layers"
 
 # Trunk nets with a shape on Metal1 to Metal3 that lies farther than a stub
-# from every pin of the net.
+# from every pin of the net. A net that the SRAM lead's balance has taken
+# out since the list was made is passed over.
 proc nets_with_long_clock_stubs {net_names stub_length} {
   set block [ord::get_db_block]
   set stub [expr {round($stub_length * [$block getDbUnitsPerMicron])}]
@@ -59,6 +60,9 @@ proc nets_with_long_clock_stubs {net_names stub_length} {
   set found {}
   foreach name $net_names {
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
     set pins [lmap term [concat [$net getITerms] [$net getBTerms]] {$term getBBox}]
     foreach box [wire_boxes $net] {
       lassign $box layer x0 y0 x1 y1
