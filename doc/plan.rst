@@ -263,4 +263,6 @@ Equalizer lane (``eq_lane``)
 
 .. include:: plan/scan.rst
 
+.. include:: plan/spares.rst
+
 .. include:: plan/verification.rst

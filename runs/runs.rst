@@ -521,3 +521,123 @@ excluded) and the utilization of the rows left for cells.
      - 0 (sign-off, with the extra rules); 7 deck markers inside the lanes, left to their own DRC
      - not run
      - release_1_1.rst
+   * - ``base-1.1``
+     - both
+     - release 1.1 rebuilt from 0fbb30f to GDS, sign-off's slack check alone
+     - lane +1.032, top +0.244
+     - 0
+     - lane +0.118, top +0.115
+     - 125
+     - not run
+     - lane 230,962 um2, top 865,538 um2 (scripts/area_by_kind.tcl)
+     - release_1_2.rst
+   * - ``spares-1``
+     - both
+     - spares and shared ties (rows of 300 um at both levels), the idle gate on the port's net; the top stopped at detailed routing
+     - not run
+     - not run
+     - lane +0.076 (flow)
+     - 917
+     - 12 router violations, TopMetal1 and Metal5 spacing in channel A
+     - lane 235,431 um2 (9 clusters)
+     - release_1_2.rst
+   * - ``lane-keep-0``
+     - lane
+     - GDS, global placement keeping none of its own repair buffers
+     - +0.809 (flow)
+     - 0
+     - +0.093 (flow)
+     - not run
+     - 0
+     - 235,649 um2
+     - release_1_2.rst
+   * - ``spares-2``
+     - both
+     - GDS; the top's row ties at 100 um
+     - lane +0.653 (flow)
+     - 0
+     - lane +0.091 (flow)
+     - 860
+     - 0
+     - lane 233,854 um2, 59.7%; top 864,386 um2, 53.6% (floorplan check)
+     - release_1_2.rst
+   * - ``lane-hold-0.05``
+     - lane
+     - GDS, hold repaired to 0.05 ns
+     - +0.772 (flow)
+     - 0
+     - +0.046 (flow)
+     - not run
+     - 0
+     - 234,050 um2, 59.8%
+     - release_1_2.rst
+   * - ``top-hold-0.05``
+     - demod
+     - global route, hold repaired to 0.05 ns on estimated wires; stopped there
+     - not run
+     - not run
+     - not run
+     - 337
+     - not run
+     - 819,900 um2 at global route, against 837,616 in ``spares-2``
+     - release_1_2.rst
+   * - ``gate-moved``
+     - demod
+     - global route; stopped after the timing repair had moved the idle gate to (637, 1614) um
+     - not run
+     - not run
+     - not run
+     - 392
+     - not run
+     - 844,991 um2 at global route
+     - release_1_2.rst
+   * - ``abstract-closed``
+     - demod
+     - GDS of the 1.1 design with the lane's abstract closed on Metal1 to Metal3
+     - +0.548 (flow)
+     - 0
+     - +0.094 (flow)
+     - 988
+     - 0 router violations; Metal2 to Metal4 rules on the top's own wiring inside the lanes: 265 markers, against 561 with the 1.1 abstract
+     - not measured
+     - release_1_2.rst
+   * - ``release-1.2a``
+     - both
+     - ``make signoff`` from a clean checkout of 1e72db3 (hold repaired to 0.05 ns at the top), 8 of 12 steps
+     - lane +1.006, top +0.374, flat +0.144
+     - 0
+     - lane +0.114, top +0.045, flat -0.004 (LLR output ports)
+     - 307
+     - 0; sign-off's electrical check failed on u_lane3/out_llr[14] and [15] at 332 fF against 300
+     - lane 59.7%, top 54.3%; 87 top ties beyond three rows
+     - release_1_2.rst
+   * - ``release-1.2b``
+     - both
+     - ``make signoff`` from a clean checkout of 37619b0; stopped in the top's ECO stage on a trunk net that the lead's balance had taken out
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - release_1_2.rst
+   * - ``lane-release-1.2``
+     - lane
+     - ``make signoff`` from a clean checkout of c8de44c: the lane's whole sign-off, SIGNOFF PASS
+     - +1.006
+     - 0
+     - +0.114
+     - not measured
+     - 0
+     - 234,001 um2, 59.7% (floorplan check)
+     - release_1_2.rst
+   * - ``demod-release-1.2``
+     - demod
+     - the same run: the top's whole sign-off, SIGNOFF FAIL on one DRC marker; flat timing over the top and lanes
+     - +0.157 (flat -0.032)
+     - 0 (flat -0.032)
+     - +0.103 (flat +0.076)
+     - 198
+     - 1 (M4.b at a north pin of u_lane2)
+     - 874,114 um2, 54.2% (floorplan check)
+     - release_1_2.rst

@@ -155,16 +155,23 @@ Clocking
 
 ``clk`` enters on the west edge. Its tree uses Metal4 and Metal5 above the
 leaves and must keep the insertion delay within 5.1 ns and the skew within
-0.7 ns over every register, counted flat across the lanes. The top's tree
+0.7 ns over every register, counted flat across the lanes. From release
+1.2 the flow holds the insertion delay to 4.85 ns, spare flops and gates
+included, to keep a margin against the 5.1 ns. The top's tree
 balances against the lanes' own insertion delay, and taps the SRAM clock
 pins from an earlier point to give them their 1.6 ns lead. From release
 1.1 both the registers' tree and the SRAM tree start at the idle gate's
 output, and only the always-on registers hang from the port side, balanced
-to the same latency (see "Clock gating"). The lead is
+to the same latency (see "Clock gating"). The tree builder takes the idle
+gate for one more sink of the port's tree, and at release 1.1 it hung the
+gate four buffers (1.23 ns) below the port, which every register below the
+gate carried. From release 1.2 the gate's clock pin moves to the port's net
+once the tree is built. The lead is
 built at the tree stage on estimated wires, with delay buffers ahead of
 whichever tree is early, and measured again on the extracted wires of the
 routed top, where a buffer goes in ahead of one tree while it is more than
-0.1 ns off. Neither tree
+0.1 ns off. Where the other trees already hold a delay buffer at the
+gate's output, one of those is taken out instead. Neither tree
 takes the builder's non-default rule of doubled spacing: with every fourth
 Metal5 track reserved, that rule leaves one Metal5 track in four to a trunk,
 which then runs on Metal4 against its direction and dips to Metal3 under the

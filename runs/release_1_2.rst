@@ -1,0 +1,335 @@
+Release 1.2
+===========
+
+Release 1.2 puts spare cells into both levels, shares the tie cells,
+brings the flat insertion delay back inside its margin and closes the other
+findings of the 1.1 review. The plan is doc/plan/spares.rst and the
+review's rows S1 to S5 are in doc/design_review.rst.
+
+Release 1.1 before any change
+-----------------------------
+
+We rebuilt release 1.1 from a clean checkout of 0fbb30f (``base-1.1``) and
+measured it with the
+scripts that this release adds: scripts/tie_census.tcl,
+scripts/area_by_kind.tcl and scripts/flat_timing/clock_split.tcl, the last
+on sign-off's extraction (``signoff run ... --only slack``, which gave the
+release's slacks again: lane +1.032/+0.118 ns, top +0.244/+0.115 ns).
+
+Tie cells. The lane's 875 flops without a reset take their reset from one
+``sg13g2_tiehi`` through a tree of 155 buffers, not from 875 ties as the
+plan had assumed. The top has one tie for every tied SRAM pin.
+
+.. list-table:: Tie cells of release 1.1, by what they drive
+   :header-rows: 1
+
+   * - Level
+     - Drives
+     - Tie cells
+     - Buffers behind them
+     - Pins
+   * - lane
+     - flop reset pins
+     - 1
+     - 155
+     - 875
+   * - top
+     - SRAM pins (BIST, masks, ``B_DIN``, write and read enables, delay pins)
+     - 4,096
+     - 0
+     - 4,096
+   * - top
+     - flop reset pins and a few data pins
+     - 4
+     - 1,732
+     - 6,582
+   * - top
+     - other data pins
+     - 1
+     - 1
+     - 2
+
+Cell area by kind (um2, fill left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Lane
+     - Top
+   * - registers
+     - 58,509
+     - 458,682
+   * - clock gates
+     - 278
+     - 1,326
+   * - clock tree
+     - 2,702
+     - 29,885
+   * - logic
+     - 151,375
+     - 182,922
+   * - port buffers
+     - 1,422
+     - 4,229
+   * - repair buffers
+     - 14,651
+     - 145,854
+   * - ties and the buffers behind them
+     - 1,100
+     - 42,170
+   * - antenna diodes
+     - 925
+     - 468
+   * - total
+     - 230,962
+     - 865,538
+
+Clock tree. The latest register, a bank register of row H1, sits 5.087 ns
+after the ``clk`` pin at the slow corner. Its clock path, stage by stage,
+on sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Arrival (ns)
+     - Of it
+   * - ``clk`` pin to the idle gate's clock pin: four buffers of the port's tree
+     - 1.228
+     - 1.228
+   * - through the idle gate
+     - 1.483
+     - 0.255
+   * - seven delay buffers for the SRAM lead, then the core tree to the bank gate of column 0, row H1
+     - 4.184
+     - 2.701
+   * - through the bank gate
+     - 4.381
+     - 0.197
+   * - two levels below the gate to the register
+     - 5.087
+     - 0.706
+
+To see where the 1.3 ns went we rebuilt release 1.0 as well (``base-1.0``,
+commit ccd2284) and split both latest paths on the flow's own extraction,
+which reads 3.407 ns at 1.0 and 4.562 ns at 1.1 (sign-off's extraction:
+3.783 and 5.087 ns).
+
+.. list-table:: Latest register's clock path on the flow's extraction, late arrivals (ns)
+   :header-rows: 1
+
+   * - Stage
+     - 1.0
+     - 1.1
+   * - ``clk`` pin to the first stage
+     - 0.039
+     - 0.938, the port's tree to the idle gate (four buffers)
+   * - idle gate
+     - none
+     - 0.253
+   * - delay buffers for the SRAM lead
+     - 0.418 (three, at the port)
+     - 1.026 (seven, below the gate)
+   * - registers' tree to the leaf, or to the unit gate
+     - 2.949
+     - 1.500
+   * - unit gate (bank gate of column 0, row H1)
+     - none
+     - 0.200
+   * - the two levels below the unit gate
+     - none
+     - 0.645
+   * - latest register
+     - 3.407 (``u_pilot_unit``)
+     - 4.562 (bank register of row H1)
+
+The largest new stage is the first: the tree builder took the idle gate
+for one more sink of the port's tree and hung it from a leaf, so the
+core's whole tree started 0.94 ns (1.23 ns on sign-off's extraction) after
+the pin. The SRAM tree hangs below the gate too and is deeper than the
+registers' short trees below their unit gates, so the lead needs 0.6 ns
+more delay than at 1.0. The idle gate adds 0.25 ns, and the registers'
+tree with its unit gate (2.345 ns) is 0.6 ns shorter than 1.0's. The lanes' registers also come 0.2 ns later than their views
+predict (flat mean 4.91 ns against the pin's 3.96 ns plus the view's
+0.748 ns), which adds to the skew, not to the latest register.
+
+Spares
+------
+
+The place stage builds the clusters after global placement
+(flow/common/spares.tcl, doc/plan/spares.rst). A regular grid over the
+core, tried first, needed 12 clusters in the lane for 175 um and no grid up
+to 25 clusters brought every top register within 370 um, because the top's
+registers lie in bands: the south strip, the channels beside each SRAM row
+and the columns at both ends. Centres added at the farthest register and
+spread again after each reach the lane's registers with 8 clusters and the
+top's with 29. The same search with a longer refinement, run offline on
+an earlier placement, needed 25 for 380 um, so the top's share stays above
+2% (2.94% of its 27,666 cells at synthesis), which signoff/pending lists.
+
+In one trial layout the legalizer split a top cluster across an SRAM row,
+1,047 um apart, and the cluster's tie net ran 1,355 um. The place stage now
+gathers a cluster that spreads over 100 um and legalizes it again, and
+stops if it stays spread.
+
+Ties
+----
+
+The place stage replaces synthesis's tie trees by shared ties
+(flow/common/tie_share.tcl). Three choices came from the layouts:
+
+- An SRAM tie along the whole pin edge (up to 48 pins over 170 um) left the
+  detailed router working for minutes on each such net, "48 of 49 parts
+  joined". A tie a bit, five pins in about 7 um, routed.
+- At the top, ties of 300 um of row in channel A left 12 TopMetal1 and
+  Metal5 spacing violations after detailed routing (``spares-1``); with
+  100 um the top routed clean (``spares-2``). The channel is crowded from
+  east to west, and those ties run east to west. The global route's
+  overflow moved from draw to draw (917, 860, 337, 392, 307) and did not
+  follow the span.
+- The timing repair and legalization after the place stage moved tied
+  cells into other rows: 8 lane ties and 292 top ties had loads beyond
+  three adjacent rows in ``spares-2``. The tree stage now shares the ties
+  again from where the cells stand, and the rules report holds a row tie's
+  loads to three adjacent rows.
+
+Insertion delay
+---------------
+
+The tree stage moves the idle gate's clock pin onto the port's own net
+once the tree is built, and fixes the gate beside the pin. A trial layout
+showed why the second is needed: the timing repair moves cells off the
+supply rails that sag most, and it took the gate from the pin to (637,
+1614) um with the core's whole tree behind it (``gate-moved``: registers'
+mean arrival at global route 3.89 ns against 3.37 ns). The SRAM lead's
+balance now takes a delay buffer out of the other trees where each holds
+one, rather than adding one to every tree.
+
+Area
+----
+
+.. list-table:: Attempts on the lane's area (utilization by the floorplan check)
+   :header-rows: 1
+
+   * - Attempt
+     - Lane cells
+     - Result
+   * - shared ties: the one tie and its 146 buffers (1,100 um2 in 1.1) become 238 ties
+     - 1,727 um2 of ties
+     - 627 um2 more; there were never 875 ties to share
+   * - global placement keeps none of its own repair buffers (``lane-keep-0``); it had kept 9,068 um2
+     - 235,649 um2
+     - the place stage's repair put back 828 buffers for 73 fanout faults and the tree stage the rest; no gain against 235,431
+   * - hold repaired to 0.05 ns instead of 0.1 ns (``lane-hold-0.05``)
+     - 234,050 um2, 59.8%
+     - 817 um2 less, with the lane's hold at 0.046 ns on the flow's extraction; not kept, since the lane's flat hold across its boundary is the tighter
+
+Downsizing was not tried: 99% of the area of the lane's logic gates is of
+the smallest drive (its gates of drive 2 and above come to 1,314 um2), so
+it could not give the 6,800 um2 that the lane lacks. The lane's 8 clusters cost
+3,121 um2, its ties 1,727 um2. The best figure is 59.7%.
+
+At the top the ties fell from 42,170 um2 (ties and the buffers behind them)
+to 29,147 um2 and the spares add 11,313 um2. Hold repair at 0.05 ns instead
+of 0.1 ns on estimated wires took 17,700 um2 off one draw at global route
+(``top-hold-0.05``) and is kept; in the release's draw the hold buffers
+came to 8,961 (70,395 um2) all the same, 2,247 of them in chains on the
+shift paths between the LLR stage's gated entries. The release's top holds
+876,103 um2 of cells, 54.3% of its rows.
+
+Lane pin metal
+--------------
+
+The review took the seven markers that the 1.1 top's DRC with the extra
+rules left inside the lanes' outlines for the top's wires landed on the
+lane's Metal2 and Metal3 beside a pin, which the abstract would have given
+as part of the pin. Reading the abstract and the layout showed otherwise:
+no pin of the 1.1 abstract has a Metal2 or Metal3 shape (all 216 signal
+pins are Metal4 alone), and the top has no shape within 0.5 um of any of
+the seven markers. They lie on the lane's own metal (nets ``in_h0[31]``,
+``net2920`` and ``clknet_leaf_9_clk``).
+
+What the abstract did leave open was the lane's row margin on Metal2 and
+Metal3, 0.3 to 0.7 um inside its south and north edges, where the top's
+router ran 729 wire segments, 203 Via2 and 263 Via3 of its own to reach
+the pins. From this release the abstract closes every layer below the
+pins, Metal1 to Metal3, over the whole outline (``abstract-closed``): the
+top keeps no wire or via there, its route stayed clean, and the Metal2 to
+Metal4 rules run on the top's own wiring inside the lanes left 265
+markers, all on Metal4, against 561. These are pads and notch fills that
+meet the rules once the lane's pin metal is merged; a run of the kit's
+metal decks on the merged layout found none.
+
+Route margin
+------------
+
+We read the top's congestion report of global routing again on each 1.2
+layout. The overflow stays in channel A between rows H0 and D0, from x
+800 to 1800 um, as at 1.1: the write data to all four columns, the LLRs on
+their way east and half of the crossbar cross the channel from east to
+west, and the overflow is horizontal, on Metal3 and Metal5. The shared
+ties and the spares did not move it: over the 1.2 layouts it went 917,
+860, 392, 337, 307 and 198 tracks, from draw to draw, while the ties' span
+and the clusters stayed the same in the last four. The detailed router
+cleared it every time but in ``spares-1``. The release ends with 198
+tracks; ``demod_route_margin`` stays in signoff/pending with that figure.
+
+One loader
+----------
+
+scripts/flat_timing/load.tcl now serves flat timing, the clock check, the
+clock split and the lane-boundary report, with a view mode (``VIEW_LEF``
+and ``VIEW_LIB``) in which the lanes are timed through their abstract and
+Liberty view. On the 1.1 layouts flat timing and the clock check gave
+byte-identical logs before and after. ``make lane-boundary-bad`` shows the
+loader failing on each bad input:
+
+.. code-block:: text
+
+   lane boundary: FAIL at slow, cannot read .../bad/absent.lib
+   lane boundary: FAIL at slow, VIEW_LEF and VIEW_LIB are given together or not at all
+   lane boundary: FAIL at slow, cannot read .../bad/absent.spef
+   lane boundary: FAIL at slow, no lane instance u_lane4          (flat and through the views)
+   lane boundary: FAIL at slow, read_verilog build/lane/9_final.v: ... module eq_lane takes the place of ...
+   lane boundary: FAIL at slow, link_design nutria_demod: [ERROR ORD-2010] No module nutria_demod has been read.
+
+Lane boundary (S3)
+------------------
+
+The lane's logic was not resized, so the boundary changed only with the
+spares, the ties and the clock tree. ``make lane-boundary`` on sign-off's
+extraction, 1.1 rebuilt (``base-1.1``) against the release:
+
+.. list-table:: Worst slack across the lane pins (ns)
+   :header-rows: 1
+
+   * - Case
+     - Setup into the lanes
+     - Setup out of the lanes
+     - Hold into the lanes
+     - Hold out of the lanes
+   * - 1.1, flat
+     - 0.475
+     - 0.122
+     - 0.142
+     - 0.327
+   * - 1.1, through the views
+     - 0.475
+     - 0.110
+     - 0.100
+     - 0.331
+   * - 1.2, flat
+     - 0.786
+     - 0.896
+     - 0.198
+     - 0.260
+   * - 1.2, through the views
+     - 0.781
+     - 0.837
+     - 0.191
+     - 0.282
+
+The report times data paths. The one flat miss of the release, -0.032 ns
+at the slow corner, is a recovery check of the core reset into lane 3's
+registers and a spare flop, which the report does not select.
