@@ -215,12 +215,12 @@ SRAM tie levels and the change of the lane's abstract.
      - With its clock pin tied, a spare flop that a later change makes a register bit of ``param_ctl`` must join a leaf net of the core tree that already holds its eight sinks, or take a spare buffer as a new leaf driver, at an arrival that nothing balanced, against 0.611 ns of the 0.7 ns flat skew. A bit in ``ahb_regs`` needs ``hclk``. Frozen base layers allow no new or moved tree cell.
      - serious
      - Spare flops and the spare clock gate are sinks of their domain's tree (``hclk`` for the cluster beside ``ahb_regs``, the core tree below the idle gate elsewhere), balanced by the tree builder. Only data inputs and the gate's enables are tied.
-     - The flat clock check counts the spare flops and gates among every register (line "registers"), in ``release-1.2``; the spare map gives each spare flop's and gate's clock net (doc/spares)
+     - The flat clock check counts the spare flops and gates among every register (line "registers"), in ``demod-release-1.2``; the spare map gives each spare flop's and gate's clock net (doc/spares)
    * - S2
      - The scan stitcher stops on a scan flop with no clock, and the scan-enable check fails on an ``SCE`` pin that ``scan_en`` does not reach. A spare used later would have to join a chain, the scan enable and the reset, each on nets already at their fanout limit, which spends the cluster's buffers.
      - serious
      - Spare flops take their domain's reset, join their domain's chains by location and take ``SCE`` from the ``scan_en`` tree. A later change rewires only the data input and output.
-     - The shift check through every chain, which counts the spare flops of each chain, in ``release-1.2``
+     - The shift check through every chain, which counts the spare flops of each chain, in ``demod-release-1.2``
    * - S3
      - The lane's constraints give every port 6 ns and 20 fF. Flat setup (+0.122 ns) and hold (+0.074 ns) are worse than either level's, so the worst paths cross the lane boundary. Downsizing the port logic by 0.13 ns makes flat setup negative, and a weaker output driver meets up to 318 fF at the top.
      - serious
@@ -230,12 +230,12 @@ SRAM tie levels and the change of the lane's abstract.
      - 140 rows are 391,693 um2, and 58% of them 227,182 um2 of cells. Release 1.1 has about 229,900 um2 and the spares add 2,700 to 3,500, so the lane must lose 5,500 to 6,200 um2, and S3 takes the boundary out of the pool. The larger pool was thought to be one tie cell per reset pin of the 875 flops without a reset.
      - serious
      - The plan states the budget and the tie rules. Ties are shared within a pin count and a wire length per tie that the rules report checks, since sign-off's timer skips constant nets.
-     - The floorplan check's utilization at both levels and the rules report's count per tie cell, in ``release-1.2``
+     - The floorplan check's utilization at both levels and the rules report's count per tie cell, in ``demod-release-1.2``
    * - S5
      - A net of a later change that runs 250 um (lane) or 400 um (top) to a cluster can break the antenna ratio on a NAND2 input (about 240 um of minimum Metal2 at ratio 200), and frozen base layers admit no new diode.
      - serious
      - Each cluster holds two antenna diodes, and a metal-only change repairs antennas with these and with layer changes alone.
-     - The spare map lists the diodes; the floorplan check counts them by cluster, in ``release-1.2``
+     - The spare map lists the diodes; the floorplan check counts them by cluster, in ``demod-release-1.2``
 
 Minor notes of the same review:
 

@@ -9,11 +9,13 @@ sixteen 512x32 two-port SRAMs stand in four rows, and four hardened
 equalizer lanes (``eq_lane``, instances ``u_lane0`` to ``u_lane3``) stand in
 a row between them. The rest is standard cells.
 
-The figures below come from release 1.1 (commit a92b85e), whose runs are
-``demod-release-1.1`` for the top and ``lane-release-1.1`` for the lane.
-Both whole sign-offs passed, in their ordinary and their release runs.
-Release 1.1 gates the core's clock inside the block, which changes nothing
-at the ports (see "Power").
+The figures below come from release 1.2 (commit c8de44c), whose runs are
+``demod-release-1.2`` for the top and ``lane-release-1.2`` for the lane,
+unless a table names another. The lane passes its whole sign-off; the
+top's sign-off fails on one DRC marker, and flat setup misses by 0.032 ns
+(README, "Closed and open"), so release 1.1 (commit a92b85e) stays the
+last signed-off release. Release 1.2 adds spare cells inside both levels
+(see "Spare cells") and changes nothing at the ports.
 
 Placement
 ---------
@@ -93,13 +95,13 @@ lane.
 =====================  =======  ===============  ===============  ================
 Level                  Share    VDD              VSS              Run
 =====================  =======  ===============  ===============  ================
-top                    1.5%     0.37% (4.46 mV)  0.37% (4.43 mV)  ``demod-release-1.1``
-lane                   1.0%     0.10% (1.18 mV)  0.09% (1.13 mV)  ``lane-release-1.1``
-top and lane together  2.5%     0.47%            0.46%
+top                    1.5%     0.38% (4.57 mV)  0.38% (4.54 mV)  ``demod-release-1.2``
+lane                   1.0%     0.11% (1.32 mV)  0.10% (1.20 mV)  ``lane-release-1.2``
+top and lane together  2.5%     0.49%            0.48%
 =====================  =======  ===============  ===============  ================
 
-The block takes 0.47% of the 2.5% on ``VDD`` and 0.46% on ``VSS``, which
-leaves 2.03% and 2.04% to the chip's grid up to the TopMetal1 straps. The
+The block takes 0.49% of the 2.5% on ``VDD`` and 0.48% on ``VSS``, which
+leaves 2.01% and 2.02% to the chip's grid up to the TopMetal1 straps. The
 top's worst drop on both rails lies at the lanes, in the middle of the
 lane row (y about 1,080 um), where at 1.0 it lay at the west edge. The
 lane's abstract now gives its supply pins as whole Metal5 straps (11 of
@@ -123,13 +125,13 @@ activity of the testbench's workload run gives these figures
      - One lane
      - Run
    * - burst (16 symbols in 41.8 us, full rate)
-     - 164.4 mW
-     - 11.26 mW
-     - ``demod-release-1.1``
+     - 168.5 mW
+     - 11.54 mW
+     - ``demod-release-1.2``
    * - idle (``clk`` and ``hclk`` running, no traffic, every LLR delivered)
-     - 1.436 mW
+     - 1.367 mW
      - 0.003 mW
-     - ``demod-release-1.1``
+     - ``demod-idle-1.2``
 
 The block demodulates a subframe in one burst and is idle for the rest of
 the frame, so its average draw is close to the idle figure. In idle the
@@ -188,31 +190,34 @@ both      ``shift``  40 ns (25 MHz)      as in ``func``          scan shift
 
 The chip balances its ``clk`` tree against both neighbors. The block's own
 tree, measured flat over the top and its four lanes on sign-off's
-extraction, is given below in ns from the ``clk`` pin. It covers 10,670
-registers on ``clk``, 3,684 of them in the lanes, always-on and gated
-alike. The specification allows 5.1 ns of insertion delay and 0.7 ns of
-skew. The idle gate stands beside the ``clk`` pin at the root of the core's
-tree, and the always-on registers are balanced to the same latency as the
-rest.
+extraction, is given below in ns from the ``clk`` pin. It covers 10,850
+registers on ``clk``, 3,748 of them in the lanes, always-on and gated
+alike, with the 120 spare flops and 60 spare clock gates of the ``clk``
+clusters among them. The specification allows 5.1 ns of insertion delay
+and 0.7 ns of skew, and release 1.2 holds the insertion delay to 4.85 ns.
+The idle gate stands beside the ``clk`` pin on the pin's own net, at the
+root of the core's tree, and the always-on registers are balanced to the
+same latency as the rest.
 
 ======================  =========  ========  =====  =====  ==============================
 Corner                  Insertion  Earliest  Mean   Skew   SRAM clock pins ahead of the
                         (latest)                           bank registers
 ======================  =========  ========  =====  =====  ==============================
-slow (1.08 V, 125 C)    5.087      4.476     4.786  0.611  1.733 (1.635 to 1.839 by pin)
-fast (1.32 V, -40 C)    2.433      2.026     2.280  0.407  0.731 (0.636 to 0.821 by pin)
+slow (1.08 V, 125 C)    4.136      3.621     3.925  0.515  1.628 (1.576 to 1.696 by pin)
+fast (1.32 V, -40 C)    1.970      1.668     1.811  0.302  0.792 (0.760 to 0.828 by pin)
 ======================  =========  ========  =====  =====  ==============================
 
 The port budgets refer to the register nearest the mean clock arrival at
 the top's registers (``at_mean_arrival`` in the constraints), and the
-hand-off constraints name that register. Sign-off puts that mean 4.439 ns
-after the ``clk`` pin at the slow corner, 2.937 ns at the typical and
-2.068 ns at the fast corner, and 0.512, 0.326 and 0.222 ns after the
-``hclk`` pin. The chip's tree must deliver ``clk`` to the neighbors'
+hand-off constraints name that register. In release 1.2 sign-off puts that
+mean 3.875 ns after the ``clk`` pin at the slow corner and 1.794 ns at the
+fast corner (4.439 and 2.068 ns at 1.1), and 0.794 and 0.348 ns after the
+``hclk`` pin (0.512 and 0.222 ns at 1.1); the typical corner was not
+measured for 1.2. The chip's tree must deliver ``clk`` to the neighbors'
 registers balanced to that point.
 
 The SRAM clock pins run about 1.6 ns ahead of the bank registers at the
-slow corner, a scheduled lead that measures 1.733 ns flat. It is built and
+slow corner, a scheduled lead that measures 1.628 ns flat. It is built and
 checked inside the block and needs nothing from the chip.
 
 ``hclk`` and ``clk`` are asynchronous. The crossings between them lie
@@ -255,16 +260,55 @@ gate open while shifting.
 ======================  =========  ========  ===============
 Chains                  Level      Clock     Length (flops)
 ======================  =========  ========  ===============
-0 to 13                 top        ``clk``   498 to 499
-14 and 15               top        ``hclk``  118 to 119
-16 + 8i to 23 + 8i      lane i     ``clk``   115 to 116
+0 to 13                 top        ``clk``   502 to 503
+14 and 15               top        ``hclk``  119 to 120
+16 + 8i to 23 + 8i      lane i     ``clk``   117 to 118
 ======================  =========  ========  ===============
 
-The block has 48 chains and 10,906 scan flops. The longest chain holds 499
-flops, within the limit of 600, so a full load takes 499 shift cycles,
-about 20 us at 25 MHz. In the ``shift`` mode ``scan_en`` and ``test_mode``
+The block has 48 chains and 11,028 scan flops, 122 of them spare flops.
+The longest chain holds 503 flops, within the limit of 600, so a full load
+takes 503 shift cycles, about 20 us at 25 MHz. In the ``shift`` mode ``scan_en`` and ``test_mode``
 are high and both clocks run at 25 MHz. In functional mode both are held
 low. The shift check passes on all 48 chains of the final netlists.
+
+Spare cells
+-----------
+
+From release 1.2 both levels hold clusters of spare cells for a change in
+the metal and via layers alone. Each cluster has 28 cells: two scan flops
+(``sg13g2_sdfrbpq_1``), two 2:1 muxes, four NAND2, four NOR2, two AOI21,
+two XOR2, four inverters, two ``sg13g2_buf_2``, two ``sg13g2_dlygate4sd3_1``
+for hold, two ``sg13g2_antennanp`` diodes, one clock gate
+(``sg13g2_slgcp_1``) and the cluster's own ``sg13g2_tielo``. Each lane
+holds 8 clusters and the top 29, so that every register lies within 250 um
+of a cluster in a lane and within 400 um at the top. The cells are named
+``spare_c<cluster>_<cell>_<n>`` (for example ``spare_c3_nand2_1``), and
+doc/spares/lane.csv and doc/spares/demod.csv list each with its place, its
+tie cell and the clock and reset nets of its flops and gate.
+
+The spare flops and gates are clocked by their domain's tree: the top's
+cluster at ``ahb_regs`` by ``hclk``, every other cluster by the core's tree
+below the idle gate, a lane's by its ``clk``. The flops take their domain's
+reset and ``scan_en`` and sit in the scan chains. Every other input is tied
+low by the cluster's tie, and the outputs are open, but for the flops' scan
+path. They draw leakage and, for the flops and gates, clock power.
+
+A metal-only change uses them so:
+
+- a new register bit: cut the spare flop's ``D`` from its tie, wire its
+  next-state logic from the cluster's gates and take ``Q`` to its loads.
+  The flop stays in its chain, and its clock, reset and scan enable are
+  already in place and balanced;
+- a changed condition or mux: wire the cluster's gates in front of the
+  existing register and cut the old net;
+- hold and load: the delay cells and buffers of the same cluster;
+- antennas: the cluster's two diodes, or a change of layer;
+- every changed net stays within the cluster's reach, 250 um in a lane and
+  400 um at the top.
+
+The SHA-256 sums of both levels' final DEF and GDS are in
+doc/spares/layout.sha256, so that a later change can show that its rebuilt
+start is this base.
 
 Timing views and modes
 ----------------------
@@ -295,10 +339,10 @@ constraints.
 ==================  ===================  ==================  ==================
 Slack (ns)          Top                  Lane                Flat, top and lanes
 ==================  ===================  ==================  ==================
-setup, func, slow   +0.244               +1.032              +0.122
-hold, func, fast    +0.115               +0.118              +0.074
-setup, shift, slow  +6.911               +23.147             not run
-hold, shift, fast   +0.115               +0.118              not run
+setup, func, slow   +0.157               +1.006              -0.032
+hold, func, fast    +0.103               +0.114              +0.076
+setup, shift, slow  +7.025               +23.449             not run
+hold, shift, fast   +0.103               +0.114              not run
 ==================  ===================  ==================  ==================
 
 Hand-off folder
@@ -342,8 +386,11 @@ Not run
 -------
 
 - The top's DRC in its sign-off runs the kit's main rules (590 rules).
-  The kit's extra rules ran once on the 1.1 layout, in a run of their own
-  (``demod-drc-1.1``): it passed. The decks' reports hold seven markers of Metal2 and Metal3 width, notch and area inside the lanes' outlines, on the top's wires over a lane's own pin metal, which sign-off leaves to the lane's own DRC; each meets its rule with the lane's layout merged in (runs/release_1_1.rst). The lane's DRC runs both decks.
+  The kit's extra rules ran in a run of their own on the 1.1 layout
+  (``demod-drc-1.1``, passed) and on the 1.2 layout (``demod-drc-1.2``,
+  runs/release_1_2.rst). Their reports hold markers inside the lanes'
+  outlines on the lane's own metal near its south edge, which sign-off
+  leaves to the lane's own DRC. The lane's DRC runs both decks.
   Density was checked at neither level.
 - The top's DRC and LVS take the lanes and SRAMs as black boxes. The lanes
   pass their own sign-off, and the SRAMs are the kit's.
@@ -353,14 +400,14 @@ Not run
 - Flat timing ran in the ``func`` mode only, setup at the slow corner and
   hold at the fast corner.
 - Equivalence and the comparison with the RTL ran with ``scan_en`` and
-  ``test_mode`` low and do not compare ``scan_out``. At the top 40 of
-  27,525 compare points, and in the lane 251 of 2,800, rest on 20,000
-  random cycles instead of a proof.
+  ``test_mode`` low and do not compare ``scan_out``. At release 1.1, 40 of
+  the top's 27,525 compare points and 251 of the lane's 2,800 rested on
+  20,000 random cycles instead of a proof; this was not counted again for
+  1.2.
 - The clock crossing check is structural and did not search the ``shift``
   mode.
 - Scan was checked for shifting only. Capture and fault coverage were not
   checked.
 
-One item stays open in the sign-off's pending list. The top's global route
-still ends with 125 tracks of overflow, though the detailed router leaves
-no violation and the DRC passes.
+The items open in the sign-off's pending list are listed in the README,
+"Closed and open", with their figures and causes in signoff/pending.

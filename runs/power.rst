@@ -254,3 +254,33 @@ insertion of 1.0, where the review of the gating plan estimated about
 4.4 ns in all. Flat timing passed at setup
 (+0.122 ns) and hold (+0.074 ns), and the shift check passed through all 48
 chains.
+
+Release 1.2
+-----------
+
+The spares add leakage and, for their 120 flops and 60 clock gates on
+``clk``, clock load; the shared ties change nothing that switches. On the
+release's layouts (``demod-release-1.2``, ``demod-idle-1.2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2
+   * - top, workload (clock, sequential, combinational, macros)
+     - 164.378 mW (10.987, 29.479, 18.550, 105.362)
+     - 168.548 mW (12.991, 30.144, 18.855, 106.557)
+   * - top, idle tail
+     - 1.436 mW
+     - 1.367 mW
+   * - lane, workload
+     - 11.259 mW
+     - 11.544 mW
+   * - lane, idle tail
+     - 0.003 mW
+     - 0.003 mW
+
+The workload figure stays inside 170 mW by 1.5 mW. Of the 4.2 mW that it
+grew, 2.0 mW is clock power (the spare flops and gates, and the trees that
+the tree stage drew anew below the idle gate) and 1.2 mW the SRAMs'.

@@ -333,3 +333,104 @@ extraction, 1.1 rebuilt (``base-1.1``) against the release:
 The report times data paths. The one flat miss of the release, -0.032 ns
 at the slow corner, is a recovery check of the core reset into lane 3's
 registers and a spare flop, which the report does not select.
+
+Release runs
+------------
+
+Release 1.2 is commit c8de44c. We cloned it into an empty folder and ran,
+with an empty ``HOME`` and 8 threads:
+
+.. code-block:: sh
+
+   make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record
+   signoff run signoff/demod_drc.toml --only drc --out build/signoff/demod_drc
+   make signoff-idle SIGNOFF_RUN_ARGS=--record
+   signoff run signoff/lane.toml --release --out build/signoff/lane_release
+   make handoff THREADS=6
+   make handoff-bad
+   make mutant-probes
+
+The top's DRC with the extra rules ran beside the idle runs and the
+hand-off. The top's release run was not made, since its ordinary run
+fails. Two builds came before this one (``release-1.2a`` and
+``release-1.2b`` in runs.rst), and their findings are in the commits
+between 1e72db3 and c8de44c: hold at 0.05 ns left flat hold at -0.004 ns,
+the ECO's route lengthened two lane outputs past 300 fF, 87 top ties had
+cells beyond three rows, and the lead's balance took out a trunk net that
+the ECO's stub check still named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``make signoff``, 12 steps
+     - 9 passed, 3 failed
+     - 42 min 42 s
+   * - the lane's whole sign-off
+     - SIGNOFF PASS, 28 checks
+     - 6 min 38 s
+   * - the top's whole sign-off
+     - SIGNOFF FAIL, 29 checks passed, DRC failed
+     - 19 min 57 s
+   * - flat timing
+     - setup -0.032 ns at the slow corner, hold +0.076 ns at the fast corner
+     -
+   * - clock check
+     - insertion 4.136 ns and skew 0.515 ns at the slow corner; SRAM lead 1.628 ns on the mean, 1.576 to 1.696 ns by pin
+     -
+   * - floorplan check
+     - utilization 59.7% (lane) and 54.2% (top) over 58% and 53%; spares full and fixed, every register within reach (lane 223.2 um, top 373.6 um)
+     -
+   * - scan shift, reset checks, rules report, gating check
+     - passed; 122 spare flops shift in the chains; every tie within its pins, wire and rows
+     -
+   * - ``make signoff-idle``
+     - lane SIGNOFF PASS; top SIGNOFF FAIL on the same DRC marker; idle power 1.367 mW (top) and 0.003 mW (lane)
+     - 25 min 18 s
+   * - top's DRC with the extra rules
+     - not finished when this record was written; the main deck and five of the six extra decks had finished, with the M4.b marker of the ordinary run and six markers on the lane's own metal near its south edge inside the lanes' outlines
+     - over 57 min
+   * - ``signoff run signoff/lane.toml --release``
+     - SIGNOFF PASS, 29 checks
+     - 4 min 33 s
+   * - ``make handoff``, ``make handoff-bad``
+     - passed: every view written and read back, each check failing on its bad input
+     - 4 min 2 s, 5 s
+   * - ``make mutant-probes``
+     - passed: mutants 16, 24, 90, 94 and 95 each caught by a bench of the project's own
+     - 7 s
+
+Lines from the reports:
+
+.. code-block:: text
+
+   SIGNOFF PASS lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF FAIL demod (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, faults, record
+   fail rule/M4.b: 1 of '5.17. M4.b: Min. Metal4 space or notch: 0.21 um.' at (1825.57, 1346.29) in nutria_demod
+   flat timing: FAIL at slow, setup slack -0.032 ns
+   flat timing: PASS at fast, hold slack 0.076 ns
+   clock tree: PASS at slow, insertion delay 4.136 ns, skew 0.515 ns
+   memory clock lead: 1.628 ns on the mean, 1.576 to 1.696 ns by pin, against 1.60 within 0.10 and 1.37 to 3.60 by pin
+   registers: 10850 on clk, 3748 of them in 4 lanes, 120 spare flops and 60 spare clock gates among them
+   scan shift: 48 chains, 11028 flops of which 122 spares, 759 cycles at the shift clock
+   ties: PASS, checked 4045 tie cells with 12014 pins, at most 46 pins and 141.300 um of wire, 0 at fault
+   FAIL utilization 54.2% over the ceiling of 53% for a routed layout
+   spare reach: 7222 registers, the worst u_llr_out.g_entry\[12\].stored\[10\]$_DFF_P_ at 373.6 um from cluster 12, limit 400 um
+
+The floorplan check's line "spare share" divides the spares by the
+layout's cells (812 of 51,232 at the top); the share against the cells at
+synthesis, 2.94%, is the place stage's.
+
+The Metal4 notch lies where the top's wire lands on a north pin of
+``u_lane2``. With Metal1 to Metal3 closed in the lane's abstract, the
+router reaches the north pins from Metal5 through a Metal4 pad at the
+lane's edge, and sign-off checks the top with the lane as a black box. The
+first build of the release passed DRC with the same flow, so the notch
+depends on the draw. The flat setup miss is a recovery check from the core
+reset synchronizer into ``spare_c6_dff_0`` and lane 3's ``valid_stage``
+registers: the spare flops are new loads of the core reset, and the lanes'
+registers come about 0.2 ns later than their views say, which the top's
+own timing does not see (+0.157 ns there). Neither was repaired in time;
+both stand in signoff/pending.

@@ -641,3 +641,23 @@ excluded) and the utilization of the rows left for cells.
      - 1 (M4.b at a north pin of u_lane2)
      - 874,114 um2, 54.2% (floorplan check)
      - release_1_2.rst
+   * - ``demod-idle-1.2``
+     - both
+     - ``make signoff-idle`` on the layouts of ``demod-release-1.2``: lane SIGNOFF PASS, top SIGNOFF FAIL on the same DRC marker
+     - as the release
+     - as the release
+     - as the release
+     - not measured
+     - top 1 (M4.b)
+     - idle power: top 1.367 mW, lane 0.003 mW
+     - release_1_2.rst
+   * - ``lane-release-bars-1.2``
+     - lane
+     - ``signoff run signoff/lane.toml --release`` on the lane of ``demod-release-1.2``
+     - +1.006
+     - 0
+     - +0.114
+     - not measured
+     - 0
+     - 234,001 um2, 59.7%
+     - release_1_2.rst

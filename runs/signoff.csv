@@ -1,55 +1,55 @@
 name,figure,value
 demod,bench_symbol_cycles,256
-demod,cell_area_um2,865538
+demod,cell_area_um2,874463
 demod,core_area_um2,6.40232e+06
 demod,die_area_um2,6.54061e+06
-demod,excepted_endpoints,1902
+demod,excepted_endpoints,2014
 demod,exceptions,16
-demod,hold_slack_ns,0.115467
+demod,hold_slack_ns,0.103141
 demod,max_delays_ns,28.695
 demod,period_ns,8.695
-demod,power_mw,164.378
-demod,setup_slack_ns,0.244172
-demod,synth_cells,27653
-demod,timed_endpoints,33660
-demod,wire_length_um,5.82951e+06
+demod,power_mw,168.548
+demod,setup_slack_ns,0.15677
+demod,synth_cells,27666
+demod,timed_endpoints,33892
+demod,wire_length_um,5.86699e+06
 demod_idle,bench_symbol_cycles,256
-demod_idle,cell_area_um2,865538
+demod_idle,cell_area_um2,874463
 demod_idle,core_area_um2,6.40232e+06
 demod_idle,die_area_um2,6.54061e+06
-demod_idle,excepted_endpoints,1902
+demod_idle,excepted_endpoints,2014
 demod_idle,exceptions,16
-demod_idle,hold_slack_ns,0.115467
+demod_idle,hold_slack_ns,0.103141
 demod_idle,max_delays_ns,28.695
 demod_idle,period_ns,8.695
-demod_idle,power_mw,1.43583
-demod_idle,setup_slack_ns,0.244172
-demod_idle,synth_cells,27653
-demod_idle,timed_endpoints,33660
-demod_idle,wire_length_um,5.82951e+06
+demod_idle,power_mw,1.36712
+demod_idle,setup_slack_ns,0.15677
+demod_idle,synth_cells,27666
+demod_idle,timed_endpoints,33892
+demod_idle,wire_length_um,5.86699e+06
 lane,bench_symbol_cycles,256
-lane,cell_area_um2,230962
+lane,cell_area_um2,234927
 lane,core_area_um2,391693
 lane,die_area_um2,392823
 lane,excepted_endpoints,0
 lane,exceptions,4
-lane,hold_slack_ns,0.118395
+lane,hold_slack_ns,0.114154
 lane,period_ns,8.695
-lane,power_mw,11.2591
-lane,setup_slack_ns,1.03229
+lane,power_mw,11.5444
+lane,setup_slack_ns,1.00631
 lane,synth_cells,17350
-lane,timed_endpoints,3884
-lane,wire_length_um,598952
+lane,timed_endpoints,3948
+lane,wire_length_um,624337
 lane_idle,bench_symbol_cycles,256
-lane_idle,cell_area_um2,230962
+lane_idle,cell_area_um2,234927
 lane_idle,core_area_um2,391693
 lane_idle,die_area_um2,392823
 lane_idle,excepted_endpoints,0
 lane_idle,exceptions,4
-lane_idle,hold_slack_ns,0.118395
+lane_idle,hold_slack_ns,0.114154
 lane_idle,period_ns,8.695
-lane_idle,power_mw,0.00296192
-lane_idle,setup_slack_ns,1.03229
+lane_idle,power_mw,0.00300887
+lane_idle,setup_slack_ns,1.00631
 lane_idle,synth_cells,17350
-lane_idle,timed_endpoints,3884
-lane_idle,wire_length_um,598952
+lane_idle,timed_endpoints,3948
+lane_idle,wire_length_um,624337
