@@ -390,8 +390,8 @@ the ECO's stub check still named.
      - lane SIGNOFF PASS; top SIGNOFF FAIL on the same DRC marker; idle power 1.367 mW (top) and 0.003 mW (lane)
      - 25 min 18 s
    * - top's DRC with the extra rules
-     - not finished when this record was written; the main deck and five of the six extra decks had finished, with the M4.b marker of the ordinary run and six markers on the lane's own metal near its south edge inside the lanes' outlines
-     - over 57 min
+     - SIGNOFF FAIL (the run checks DRC alone): DRC failed on the M4.b marker of the ordinary run alone; the raw reports hold six more markers inside the lanes' outlines, on the lane's own metal near its south edge
+     - 79 min 58 s
    * - ``signoff run signoff/lane.toml --release``
      - SIGNOFF PASS, 29 checks
      - 4 min 33 s

@@ -661,3 +661,13 @@ excluded) and the utilization of the rows left for cells.
      - 0
      - 234,001 um2, 59.7%
      - release_1_2.rst
+   * - ``demod-drc-1.2``
+     - demod
+     - the top's whole DRC with the kit's extra rules on the layout of ``demod-release-1.2``
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1 (M4.b, as in the ordinary run); raw reports: 6 more markers inside the lanes, on the lane's own metal near its south edge
+     - not run
+     - release_1_2.rst
