@@ -3,7 +3,6 @@
 # layers alone. They are placed on the globally placed design, legalized and
 # then fixed, so that no later stage moves, resizes or removes them.
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set top $::env(TOP)
 
@@ -152,8 +151,7 @@ if {$top eq "nutria_demod"} {
 
 # CLUSTER CENTRES
 # Centres are registers, so that each lies in the rows among the logic it
-# serves, and the hclk cluster sits at the AHB registers. The cluster count
-# stays within its share of the level's cells.
+# serves. The cluster count stays within its share of the level's cells.
 set cover [expr {[dict get $spare_cover $top] * $dbu}]
 set cluster_cells 1
 foreach {kind master count} $spare_mix {
@@ -172,14 +170,11 @@ close $netlist
 set min_clusters [expr {int(ceil([lindex $spare_share 0] * $design_cells / $cluster_cells))}]
 set max_clusters [expr {int(floor($spare_share_limit * $design_cells / $cluster_cells))}]
 
-proc nearest_register {point {port ""}} {
+proc nearest_register {point} {
   set best ""
   set best_distance inf
   foreach register $::registers {
-    lassign $register centre register_port
-    if {$port ne "" && $register_port ne $port} {
-      continue
-    }
+    set centre [lindex $register 0]
     set distance [spare_distance $centre $point]
     if {$distance < $best_distance} {
       set best $centre
@@ -206,10 +201,9 @@ proc farthest_register {centres} {
   return [list $worst $worst_distance]
 }
 
-# Each free centre moves to the Manhattan middle of the registers nearest to
-# it, taken as the register nearest that middle, while the farthest
-# register comes no farther than before.
-proc spread_centres {centres fixed} {
+# Each centre moves to the Manhattan middle of the registers nearest to it,
+# taken as the register nearest that middle.
+proc spread_centres {centres} {
   set groups [lrepeat [llength $centres] {}]
   foreach register $::registers {
     set centre [lindex $register 0]
@@ -227,7 +221,7 @@ proc spread_centres {centres fixed} {
   set moved {}
   for {set index 0} {$index < [llength $centres]} {incr index} {
     set group [lindex $groups $index]
-    if {$index < $fixed || [llength $group] == 0} {
+    if {[llength $group] == 0} {
       lappend moved [lindex $centres $index]
       continue
     }
@@ -239,10 +233,12 @@ proc spread_centres {centres fixed} {
   }
   return $moved
 }
-proc spread_until_still {centres fixed} {
+
+# Centres are spread again while the farthest register comes nearer.
+proc spread_until_still {centres} {
   set distance [lindex [farthest_register $centres] 1]
   for {set round 0} {$round < 30} {incr round} {
-    set moved [spread_centres $centres $fixed]
+    set moved [spread_centres $centres]
     set moved_distance [lindex [farthest_register $moved] 1]
     if {$moved_distance >= $distance} {
       break
@@ -259,7 +255,7 @@ proc spread_until_still {centres fixed} {
 set core [$block getCoreArea]
 set centres [list [nearest_register [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]]]
 while {1} {
-  lassign [spread_until_still $centres 0] centres best_distance
+  lassign [spread_until_still $centres] centres best_distance
   if {$best_distance <= $cover && [llength $centres] >= $min_clusters} {
     break
   }
