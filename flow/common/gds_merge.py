@@ -16,6 +16,12 @@ options = db.LoadLayoutOptions()
 options.lefdef_config.map_file = os.environ["LAYER_MAP"]
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
+# No net or instance names as shape properties. A wire that carries its
+# net's name does not merge with the unnamed pads of its vias in a
+# property-aware merge, such as the one that keeps a black box's metal at
+# its edge for the top's DRC, and the pads then stand alone as slivers.
+options.lefdef_config.net_property_name = None
+options.lefdef_config.instance_property_name = None
 layout = db.Layout()
 layout.read(def_file, options)
 
