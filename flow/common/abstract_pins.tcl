@@ -10,13 +10,13 @@ proc box {x1 y1 x2 y2} {
   return [list [format %.3f $x1] [format %.3f $y1] [format %.3f $x2] [format %.3f $y2]]
 }
 
-proc split_at_pin {piece pin_box gap} {
+proc split_at_pin {piece pin_box gap {abutting {}}} {
   lassign $piece x1 y1 x2 y2
   lassign $pin_box px1 py1 px2 py2
-  set gx1 [expr {$px1 - $gap}]
-  set gy1 [expr {$py1 - $gap}]
-  set gx2 [expr {$px2 + $gap}]
-  set gy2 [expr {$py2 + $gap}]
+  set gx1 [expr {$px1 - ("west" in $abutting ? 0 : $gap)}]
+  set gy1 [expr {$py1 - ("south" in $abutting ? 0 : $gap)}]
+  set gx2 [expr {$px2 + ("east" in $abutting ? 0 : $gap)}]
+  set gy2 [expr {$py2 + ("north" in $abutting ? 0 : $gap)}]
   if {!($x1 < $gx2 && $gx1 < $x2 && $y1 < $gy2 && $gy1 < $y2)} {
     return {}
   }
@@ -90,10 +90,10 @@ proc split_at_pins {layer x1 y1 x2 y2} {
     return $pieces
   }
   foreach shape [dict get $::pin_shapes $layer] {
-    lassign $shape pin pin_box
+    lassign $shape pin pin_box abutting
     set kept {}
     foreach piece $pieces {
-      set parts [split_at_pin $piece $pin_box [dict get $::layer_spacing $layer]]
+      set parts [split_at_pin $piece $pin_box [dict get $::layer_spacing $layer] $abutting]
       if {[llength $parts] == 0} {
         lappend kept $piece
         continue
@@ -121,15 +121,20 @@ proc split_at_pins {layer x1 y1 x2 y2} {
 }
 
 # Same-net metal beside a pin
-# A via or wire of the pin's own net may stand out beside the pin or past
-# its inner end, into the gap left open below. Those parts join the pin's port,
-# so that the top's router sees the metal that the rule decks see and does
-# not land a wire a few nanometres off it. They open a gap of their own in
-# the obstructions, or a wire on them would stand against an obstruction.
+# A via or wire of the pin's own net may stand out beside the pin or run on
+# past its inner end. Its parts within a micron of the pin join the pin's
+# port, so that the top's router sees the metal that the rule decks see and
+# does not land a wire a few nanometres off it. They open a gap of their own
+# in the obstructions, or a wire on them would stand against an obstruction.
+# Where the wire runs on past that micron, the obstruction abuts the part
+# instead. A gap there held the rest of the wire unseen, and in release 1.2
+# a via pad of the top's 5 nm past the end of such a part made a Metal4
+# notch with it. A whole wire in the port let the top's router into the lane.
 source flow/common/wire_boxes.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set widened 0
+set same_net_reach 1.0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![dict exists $port_end [$bterm getName]]} {
@@ -139,13 +144,19 @@ foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach pin_box [$bpin getBoxes] {
       set layer [$pin_box getTechLayer]
-      set gap [expr {round([dict get $layer_spacing [$layer getName]] * $dbu)}]
+      set gap [expr {round($same_net_reach * $dbu)}]
       lassign [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]] px1 py1 px2 py2
       lassign [list [expr {$px1 - $gap}] [expr {$py1 - $gap}] [expr {$px2 + $gap}] [expr {$py2 + $gap}]] gx1 gy1 gx2 gy2
       foreach wire $wires {
         lassign $wire wire_layer x1 y1 x2 y2
         if {$wire_layer ne $layer} {
           continue
+        }
+        set abutting {}
+        foreach side {west south east north} beyond [list [expr {$x1 < $gx1}] [expr {$y1 < $gy1}] [expr {$x2 > $gx2}] [expr {$y2 > $gy2}]] {
+          if {$beyond} {
+            lappend abutting $side
+          }
         }
         set x1 [expr {max($x1, $gx1)}]
         set y1 [expr {max($y1, $gy1)}]
@@ -156,7 +167,7 @@ foreach bterm [$block getBTerms] {
         }
         set rect [box {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {double($value) / $dbu}}]]
         dict lappend moved [dict get $port_end [$bterm getName]] "      LAYER [$layer getName] ;" "        RECT  $rect ;"
-        dict lappend pin_shapes [$layer getName] [list [$bterm getName] $rect]
+        dict lappend pin_shapes [$layer getName] [list [$bterm getName] $rect $abutting]
         incr widened
       }
     }
