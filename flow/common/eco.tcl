@@ -16,9 +16,11 @@ source flow/common/clock_layers.tcl
 # Sign-off raises the extracted capacitance by 12% for setup and slew and
 # lowers it by 12% for hold, so the repair keeps margins beyond the flow's
 # extraction. Fillers leave first to make room, and come back once the
-# routes are final.
+# routes are final. The setup margin covers the 0.40 ns that the worst flat
+# path of release 1.2 lost from this extraction to sign-off's, most of it in
+# one stage that drove 140 fF at a 1.8 ns slew.
 set drc_report $build/$stage.drc.rpt
-set eco_setup_margin 0.3
+set eco_setup_margin 0.45
 set eco_hold_margin 0.05
 set eco_limit_margin 20
 remove_fillers
