@@ -16,11 +16,12 @@ source flow/common/clock_layers.tcl
 # Sign-off raises the extracted capacitance by 12% for setup and slew and
 # lowers it by 12% for hold, so the repair keeps margins beyond the flow's
 # extraction. Fillers leave first to make room, and come back once the
-# routes are final. The setup margin covers the 0.40 ns that the worst flat
-# path of release 1.2 lost from this extraction to sign-off's, most of it in
-# one stage that drove 140 fF at a 1.8 ns slew.
+# routes are final. Paths whose stages drive long wires at a slow slew lose
+# most to that 12%: the worst flat path of release 1.2 lost 0.40 ns from this
+# extraction to sign-off's, and with a margin of 0.45 ns a path of the next
+# draw at +0.666 ns here missed sign-off by 0.041 ns, so the margin is 0.75 ns.
 set drc_report $build/$stage.drc.rpt
-set eco_setup_margin 0.45
+set eco_setup_margin 0.75
 set eco_hold_margin 0.05
 set eco_limit_margin 20
 remove_fillers
