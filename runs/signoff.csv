@@ -1,18 +1,18 @@
 name,figure,value
 demod,bench_symbol_cycles,256
-demod,cell_area_um2,874463
+demod,cell_area_um2,857094
 demod,core_area_um2,6.40232e+06
 demod,die_area_um2,6.54061e+06
-demod,excepted_endpoints,2014
+demod,excepted_endpoints,1994
 demod,exceptions,16
-demod,hold_slack_ns,0.103141
+demod,hold_slack_ns,0.074198
 demod,max_delays_ns,28.695
 demod,period_ns,8.695
-demod,power_mw,168.548
-demod,setup_slack_ns,0.15677
+demod,power_mw,167.662
+demod,setup_slack_ns,0.590546
 demod,synth_cells,27666
-demod,timed_endpoints,33892
-demod,wire_length_um,5.86699e+06
+demod,timed_endpoints,33852
+demod,wire_length_um,5.78987e+06
 demod_idle,bench_symbol_cycles,256
 demod_idle,cell_area_um2,874463
 demod_idle,core_area_um2,6.40232e+06

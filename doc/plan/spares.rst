@@ -102,10 +102,10 @@ The clusters were to come to 1% to 2% of each level's cells at synthesis.
 In the lane 8 clusters reach every register (224 cells, 1.29% of 17,350).
 At the top the registers lie in bands over 3.25 mm: the south strip, the
 channels on either side of each SRAM row and the columns at the west and
-east ends. No arrangement that we found reaches all of them within 400 um
-with fewer than 25 clusters, and the flow's placement needs 29 (812 cells,
-2.94% of 27,666). We kept the reach, since a cluster out of reach is of no
-use to a metal-only change, and list the share as a miss.
+east ends. The flow's placement needs 24 to 29 clusters, as the draw of
+the top's placement goes: 24 in release 1.2 (672 cells, 2.43% of 27,666).
+We kept the reach, since a cluster out of reach is of no use to a
+metal-only change, and list the share as a miss.
 
 Tie cells
 ~~~~~~~~~
