@@ -9,13 +9,15 @@ sixteen 512x32 two-port SRAMs stand in four rows, and four hardened
 equalizer lanes (``eq_lane``, instances ``u_lane0`` to ``u_lane3``) stand in
 a row between them. The rest is standard cells.
 
-The figures below come from release 1.2 (commit c8de44c), whose runs are
+The figures below come from release 1.2 (commit 94f7e49), whose runs are
 ``demod-release-1.2`` for the top and ``lane-release-1.2`` for the lane,
-unless a table names another. The lane passes its whole sign-off; the
-top's sign-off fails on one DRC marker, and flat setup misses by 0.032 ns
-(README, "Closed and open"), so release 1.1 (commit a92b85e) stays the
-last signed-off release. Release 1.2 adds spare cells inside both levels
-(see "Spare cells") and changes nothing at the ports.
+unless a table names another. Both levels pass their whole sign-off and
+flat timing passes, but the floorplan check misses the utilization of
+both levels and the spare reach of one register, and the rules report
+finds two faults at the top (README, "Closed and open"), so release 1.1
+(commit a92b85e) stays the last signed-off release. Release 1.2 adds spare
+cells inside both levels (see "Spare cells") and changes nothing at the
+ports.
 
 Placement
 ---------
@@ -125,11 +127,11 @@ activity of the testbench's workload run gives these figures
      - One lane
      - Run
    * - burst (16 symbols in 41.8 us, full rate)
-     - 168.5 mW
+     - 167.7 mW
      - 11.54 mW
      - ``demod-release-1.2``
    * - idle (``clk`` and ``hclk`` running, no traffic, every LLR delivered)
-     - 1.367 mW
+     - 1.623 mW
      - 0.003 mW
      - ``demod-idle-1.2``
 
@@ -190,9 +192,9 @@ both      ``shift``  40 ns (25 MHz)      as in ``func``          scan shift
 
 The chip balances its ``clk`` tree against both neighbors. The block's own
 tree, measured flat over the top and its four lanes on sign-off's
-extraction, is given below in ns from the ``clk`` pin. It covers 10,850
+extraction, is given below in ns from the ``clk`` pin. It covers 10,835
 registers on ``clk``, 3,748 of them in the lanes, always-on and gated
-alike, with the 120 spare flops and 60 spare clock gates of the ``clk``
+alike, with the 110 spare flops and 55 spare clock gates of the ``clk``
 clusters among them. The specification allows 5.1 ns of insertion delay
 and 0.7 ns of skew, and release 1.2 holds the insertion delay to 4.85 ns.
 The idle gate stands beside the ``clk`` pin on the pin's own net, at the
@@ -203,21 +205,24 @@ same latency as the rest.
 Corner                  Insertion  Earliest  Mean   Skew   SRAM clock pins ahead of the
                         (latest)                           bank registers
 ======================  =========  ========  =====  =====  ==============================
-slow (1.08 V, 125 C)    4.136      3.621     3.925  0.515  1.628 (1.576 to 1.696 by pin)
-fast (1.32 V, -40 C)    1.970      1.668     1.811  0.302  0.792 (0.760 to 0.828 by pin)
+slow (1.08 V, 125 C)    4.026      3.558     3.803  0.467  1.667 (1.614 to 1.740 by pin)
+fast (1.32 V, -40 C)    1.937      1.668     1.776  0.269  0.842 (0.810 to 0.866 by pin)
 ======================  =========  ========  =====  =====  ==============================
 
 The port budgets refer to the register nearest the mean clock arrival at
 the top's registers (``at_mean_arrival`` in the constraints), and the
-hand-off constraints name that register. In release 1.2 sign-off puts that
-mean 3.875 ns after the ``clk`` pin at the slow corner and 1.794 ns at the
-fast corner (4.439 and 2.068 ns at 1.1), and 0.794 and 0.348 ns after the
-``hclk`` pin (0.512 and 0.222 ns at 1.1); the typical corner was not
-measured for 1.2. The chip's tree must deliver ``clk`` to the neighbors'
-registers balanced to that point.
+hand-off constraints name that register. In release 1.2 that register is
+``u_bank_array.h_wdata_q[2][31]`` at the slow corner and
+``u_write_path.beat_number[3]`` at the fast corner, and sign-off's timing,
+read without derates, puts it 3.541 ns after the ``clk`` pin at the slow
+corner and 1.668 ns at the fast corner (3.875 and 1.794 ns in the first
+1.2 build, 4.439 and 2.068 ns at 1.1). For ``hclk`` it is 0.828 and
+0.358 ns (0.794 and 0.348 ns in the first 1.2 build, 0.512 and 0.222 ns at
+1.1). The typical corner was not measured for 1.2. The chip's tree must
+deliver ``clk`` to the neighbors' registers balanced to that point.
 
 The SRAM clock pins run about 1.6 ns ahead of the bank registers at the
-slow corner, a scheduled lead that measures 1.628 ns flat. It is built and
+slow corner, a scheduled lead that measures 1.667 ns flat. It is built and
 checked inside the block and needs nothing from the chip.
 
 ``hclk`` and ``clk`` are asynchronous. The crossings between them lie
@@ -265,7 +270,7 @@ Chains                  Level      Clock     Length (flops)
 16 + 8i to 23 + 8i      lane i     ``clk``   117 to 118
 ======================  =========  ========  ===============
 
-The block has 48 chains and 11,028 scan flops, 122 of them spare flops.
+The block has 48 chains and 11,018 scan flops, 112 of them spare flops.
 The longest chain holds 503 flops, within the limit of 600, so a full load
 takes 503 shift cycles, about 20 us at 25 MHz. In the ``shift`` mode ``scan_en`` and ``test_mode``
 are high and both clocks run at 25 MHz. In functional mode both are held
@@ -280,8 +285,9 @@ the metal and via layers alone. Each cluster has 28 cells: two scan flops
 two XOR2, four inverters, two ``sg13g2_buf_2``, two ``sg13g2_dlygate4sd3_1``
 for hold, two ``sg13g2_antennanp`` diodes, one clock gate
 (``sg13g2_slgcp_1``) and the cluster's own ``sg13g2_tielo``. Each lane
-holds 8 clusters and the top 29, so that every register lies within 250 um
-of a cluster in a lane and within 400 um at the top. The cells are named
+holds 8 clusters and the top 24, so that every register lies within 250 um
+of a cluster in a lane and within 400 um at the top, but for one top
+register at 404.3 um. The cells are named
 ``spare_c<cluster>_<cell>_<n>`` (for example ``spare_c3_nand2_1``), and
 doc/spares/lane.csv and doc/spares/demod.csv list each with its place, its
 tie cell and the clock and reset nets of its flops and gate.
@@ -339,10 +345,10 @@ constraints.
 ==================  ===================  ==================  ==================
 Slack (ns)          Top                  Lane                Flat, top and lanes
 ==================  ===================  ==================  ==================
-setup, func, slow   +0.157               +1.006              -0.032
-hold, func, fast    +0.103               +0.114              +0.076
-setup, shift, slow  +7.025               +23.449             not run
-hold, shift, fast   +0.103               +0.114              not run
+setup, func, slow   +0.591               +1.006              +0.449
+hold, func, fast    +0.074               +0.114              +0.047
+setup, shift, slow  +6.109               +23.449             not run
+hold, shift, fast   +0.074               +0.114              not run
 ==================  ===================  ==================  ==================
 
 Hand-off folder
@@ -388,9 +394,8 @@ Not run
 - The top's DRC in its sign-off runs the kit's main rules (590 rules).
   The kit's extra rules ran in a run of their own on the 1.1 layout
   (``demod-drc-1.1``, passed) and on the 1.2 layout (``demod-drc-1.2``,
-  runs/release_1_2.rst). Their reports hold markers inside the lanes'
-  outlines on the lane's own metal near its south edge, which sign-off
-  leaves to the lane's own DRC. The lane's DRC runs both decks.
+  passed, with no marker in any deck's raw report; runs/release_1_2.rst).
+  The lane's DRC runs both decks.
   Density was checked at neither level.
 - The top's DRC and LVS take the lanes and SRAMs as black boxes. The lanes
   pass their own sign-off, and the SRAMs are the kit's.

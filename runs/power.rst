@@ -258,7 +258,7 @@ chains.
 Release 1.2
 -----------
 
-The spares add leakage and, for their 120 flops and 60 clock gates on
+The spares add leakage and, for their 110 flops and 55 clock gates on
 ``clk``, clock load; the shared ties change nothing that switches. On the
 release's layouts (``demod-release-1.2``, ``demod-idle-1.2``):
 
@@ -270,10 +270,10 @@ release's layouts (``demod-release-1.2``, ``demod-idle-1.2``):
      - 1.2
    * - top, workload (clock, sequential, combinational, macros)
      - 164.378 mW (10.987, 29.479, 18.550, 105.362)
-     - 168.548 mW (12.991, 30.144, 18.855, 106.557)
+     - 167.662 mW (12.255, 29.756, 19.114, 106.538)
    * - top, idle tail
      - 1.436 mW
-     - 1.367 mW
+     - 1.623 mW
    * - lane, workload
      - 11.259 mW
      - 11.544 mW
@@ -281,6 +281,8 @@ release's layouts (``demod-release-1.2``, ``demod-idle-1.2``):
      - 0.003 mW
      - 0.003 mW
 
-The workload figure stays inside 170 mW by 1.5 mW. Of the 4.2 mW that it
-grew, 2.0 mW is clock power (the spare flops and gates, and the trees that
-the tree stage drew anew below the idle gate) and 1.2 mW the SRAMs'.
+The workload figure stays inside 170 mW by 2.3 mW. Of the 3.3 mW that it
+grew, 1.3 mW is clock power (the spare flops and gates, and the trees that
+the tree stage drew anew below the idle gate) and 1.2 mW the SRAMs'. The
+first build of the release (c8de44c, 29 top clusters) gave 168.548 mW and
+1.367 mW idle.

@@ -167,6 +167,9 @@ spread again after each reach the lane's registers with 8 clusters and the
 top's with 29. The same search with a longer refinement, run offline on
 an earlier placement, needed 25 for 380 um, so the top's share stays above
 2% (2.94% of its 27,666 cells at synthesis), which signoff/pending lists.
+On the placement of the second release build the same search needed 24
+clusters (672 cells, 2.43%), and after the later stages one register lies
+404.3 um from its nearest cluster, 4.3 um beyond the reach.
 
 In one trial layout the legalizer split a top cluster across an SRAM row,
 1,047 um apart, and the cluster's tie net ran 1,355 um. The place stage now
@@ -233,7 +236,8 @@ it could not give the 6,800 um2 that the lane lacks. The lane's 8 clusters cost
 At the top the ties fell from 42,170 um2 (ties and the buffers behind them)
 to 29,147 um2 and the spares add 11,313 um2. Hold repair at 0.05 ns instead
 of 0.1 ns on estimated wires took 17,700 um2 off one draw at global route
-(``top-hold-0.05``) and is kept; in the release's draw the hold buffers
+(``top-hold-0.05``) but was not kept, since flat hold at the LLR output
+ports fell to -0.004 ns (``release-1.2a``); in the release's draw the hold buffers
 came to 8,961 (70,395 um2) all the same, 2,247 of them in chains on the
 shift paths between the LLR stage's gated entries. The release's top holds
 876,103 um2 of cells, 54.3% of its rows.
@@ -319,26 +323,39 @@ extraction, 1.1 rebuilt (``base-1.1``) against the release:
      - 0.110
      - 0.100
      - 0.331
-   * - 1.2, flat
+   * - 1.2 first build (c8de44c), flat
      - 0.786
      - 0.896
      - 0.198
      - 0.260
-   * - 1.2, through the views
+   * - 1.2 first build, through the views
      - 0.781
      - 0.837
      - 0.191
      - 0.282
+   * - 1.2 (94f7e49), flat
+     - 0.449
+     - 1.013
+     - 0.209
+     - 0.272
+   * - 1.2 (94f7e49), through the views
+     - 0.441
+     - 0.967
+     - 0.204
+     - 0.273
 
-The report times data paths. The one flat miss of the release, -0.032 ns
-at the slow corner, is a recovery check of the core reset into lane 3's
-registers and a spare flop, which the report does not select.
+The report times paths across the lane pins. The one flat miss of the
+first release build, -0.032 ns at the slow corner, lies inside the top and
+is described under "Second release build". In the release the worst flat
+setup path of the whole block, +0.449 ns, runs from the crossbar select
+into ``u_lane1``, and the views give it within 0.008 ns.
 
-Release runs
-------------
+First release build
+-------------------
 
-Release 1.2 is commit c8de44c. We cloned it into an empty folder and ran,
-with an empty ``HOME`` and 8 threads:
+The first release build is commit c8de44c. Its runs carry the suffix
+``1.2c`` in runs.rst. We cloned it into an empty folder and ran, with an
+empty ``HOME`` and 8 threads:
 
 .. code-block:: sh
 
@@ -428,9 +445,188 @@ The Metal4 notch lies where the top's wire lands on a north pin of
 router reaches the north pins from Metal5 through a Metal4 pad at the
 lane's edge, and sign-off checks the top with the lane as a black box. The
 first build of the release passed DRC with the same flow, so the notch
-depends on the draw. The flat setup miss is a recovery check from the core
-reset synchronizer into ``spare_c6_dff_0`` and lane 3's ``valid_stage``
-registers: the spare flops are new loads of the core reset, and the lanes'
-registers come about 0.2 ns later than their views say, which the top's
-own timing does not see (+0.157 ns there). Neither was repaired in time;
-both stand in signoff/pending.
+depends on the draw. The flat setup miss was first read as the recovery
+paths of the core reset, which head the report but pass (+0.820 ns). The
+failing path lies inside the top, and the next section gives its cause.
+
+Second release build
+--------------------
+
+The three misses of the first build were traced to their causes and fixed
+in the flow. The RTL, the spares, the ties and the lane's layout did not
+change. The lane's abstract did, and with it the top's draw.
+
+Markers inside the lanes. Sign-off checks the top with the lane as a black
+box. From the lane's GDS it keeps each metal shape, merged with the rest of
+its layer, that lies within 3 um of the top's own metal. That merge keeps
+shapes with different properties apart, and our GDS merge wrote every wire
+with its net's name as a property while the pads of its vias had none. A
+wire and the pads on it therefore stayed separate shapes, only some of them
+were kept, and a pad alone or a wire without its pads broke the Metal2 and
+Metal3 area and notch rules: the six markers of the first build. The GDS
+merge now writes no names as properties (81654c4). The lane's GDS is the
+same in geometry; the XOR of every layer against the first build is empty.
+
+Metal4 notch. The notch at the north pin ``in_y1[15]`` of ``u_lane2`` lay
+between a via pad of the top's and the lane's own wire. The abstract had
+joined the pin's own metal to the port only within 0.21 um of the pin, and
+opened a gap of 0.21 um round that part in the obstructions, so the rest of
+the wire lay unseen in the gap. The top's wire ended flush with the part,
+and its Via4 pad, 10 nm wider than the wire, stood 5 nm past the end and
+0.175 um above the unseen wire. We tried three abstracts on the same flow:
+
+- the part within 0.21 um, with the obstruction abutting it where the wire
+  runs on (``abstract-abut``): the router left 15 violations on TopMetal1
+  over row H0, away from the lanes, and 99 lane pins where no wire ended
+  half its width inside the pin;
+- the whole of the pin's own Metal4 wire in the port
+  (``abstract-whole-wire``): the router reached into the lane through the
+  gaps round those wires and left 5 violations on Metal5 inside
+  ``u_lane2``;
+- the parts within 1 um of the pin, with the obstruction abutting a part
+  where the wire runs on (``abstract-1um``, bdefbf1): the top routed
+  clean, and its DRC passed without the notch.
+
+Flat setup. The first build's flat miss is not the reset recovery that
+heads the report (+0.820 ns) but a path inside the top, from
+``u_write_path.beat_parity`` to ``u_pilot_unit.h_wdata[233]``. The ECO had
+left it at +0.37 ns on the flow's own extraction; the top's sign-off gave
++0.157 ns and flat timing -0.032 ns. Its loss lies in stages that drive
+long wires at a slow slew, where the 12% that sign-off adds to the
+extracted capacitance weighs most: an ``xor2_1`` drove 140 fF at 1.8 ns and
+took 1.66 ns. The rest of the gap between the top's sign-off and flat
+timing, on a path that never enters a lane, follows a difference in the
+libraries:
+sign-off reads the flow platform's copy of the standard-cell Liberty
+(revision 0.1.3), and the flow and flat timing read the kit's (0.1.4),
+whose pin capacitances are given as ranges with a higher upper bound.
+
+On the layout of ``abstract-1um`` we raised the ECO's setup margin:
+
+.. list-table:: Setup slack at the slow corner (ns), one draw
+   :header-rows: 1
+
+   * - ECO setup margin
+     - Flow, after the ECO
+     - Top's sign-off
+     - Flat
+   * - 0.3 (first build, its own draw)
+     - +0.370
+     - +0.157
+     - -0.032
+   * - 0.45 (``abstract-1um``)
+     - +0.497
+     - -0.041, ``u_write_path.d_waddr[5]`` to ``u_pilot_unit.u_noise.first_last``
+     - -0.117
+   * - 0.75 (``eco-0.75``, 8f71df5)
+     - +0.822
+     - passed
+     - +0.449
+
+The path that missed at 0.45 ns ran through two ``buf_1`` and an
+``a22oi_1``, each driving 160 to 200 fF at 1.2 to 1.6 ns, and lost 0.71 ns
+from the flow's extraction to sign-off's. A slew limit of 1.0 ns on the
+top's data nets before routing (``data-slew-1.0``) would take such stages
+out at their cause, but it added 29,000 um2 of cells at global route, 3.4%,
+and the router stood at 12 violations when we stopped it, so it was not
+kept.
+
+Release 1.2 is commit 94f7e49. The first try of the release build, at
+8f71df5 (``release-1.2d``), was stopped in the top's sign-off: the layout
+no longer had the notch, and sign-off fails a pending row under which
+nothing fails, so the rows went first. We cloned 94f7e49 into an empty
+folder and ran, with an empty ``HOME``:
+
+.. code-block:: sh
+
+   make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record
+   signoff run signoff/lane.toml --release --out build/signoff/lane_release
+   signoff run signoff/demod.toml --release --out build/signoff/demod_release
+   make signoff-idle SIGNOFF_RUN_ARGS=--record
+   make handoff THREADS=8
+   make handoff-bad
+   make mutant-probes THREADS=4
+   signoff run signoff/demod_drc.toml --only drc --out build/signoff/demod_drc
+
+The top's DRC with the extra rules ran beside the other runs. Its first
+start, before the lane's sign-off had written its report, stopped at once
+for want of it, and it was started again. The lane's layout is the first
+build's (the same DEF); its GDS differs in the properties alone. The top's
+final DEF is the one of ``eco-0.75``, byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``make signoff``, 12 steps
+     - 10 passed, 2 failed
+     - 38 min 36 s
+   * - the lane's whole sign-off
+     - SIGNOFF PASS, 28 checks
+     - 6 min 18 s
+   * - the top's whole sign-off
+     - SIGNOFF PASS, 30 checks
+     - 18 min 7 s
+   * - flat timing
+     - setup +0.449 ns at the slow corner, hold +0.047 ns at the fast corner
+     -
+   * - clock check
+     - insertion 4.026 ns and skew 0.467 ns at the slow corner; SRAM lead 1.667 ns on the mean, 1.614 to 1.740 ns by pin
+     -
+   * - floorplan check
+     - utilization 59.7% (lane) and 53.2% (top) over 58% and 53%; one top register 404.3 um from its nearest cluster; spares full and fixed
+     -
+   * - rules report
+     - lane passed; top: one clock net on Metal2 beyond a pin stub, one tie with loads over eight rows
+     -
+   * - scan shift, reset checks, gating check
+     - passed; 112 spare flops shift in the chains
+     -
+   * - ``signoff run signoff/lane.toml --release``
+     - SIGNOFF PASS, 29 checks
+     - 4 min 55 s
+   * - ``signoff run signoff/demod.toml --release``
+     - SIGNOFF PASS, 31 checks
+     - 20 min 6 s
+   * - ``make signoff-idle``
+     - lane SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 30 checks; idle power 1.623 mW (top) and 0.003 mW (lane)
+     - 26 min 5 s
+   * - ``make handoff``, ``make handoff-bad``, ``make mutant-probes``
+     - ``make handoff`` failed at its first step, the rules report, which it hands over (no views built); ``make handoff-bad`` passed, each check failing on its bad input; ``make mutant-probes`` passed, mutants 16, 24, 90, 94 and 95 each caught
+     - 50 s, 3 s, 8 s
+   * - top's DRC with the extra rules
+     - SIGNOFF PARTIAL (the run checks DRC alone), DRC passed; the raw reports of all nine decks hold no marker, inside the lanes or elsewhere
+     - 86 min 27 s
+
+Lines from the reports:
+
+.. code-block:: text
+
+   SIGNOFF PASS lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS demod: 30 passed; not applicable: frozen, rebuilt, faults, record
+   flat timing: PASS at slow, setup slack 0.449 ns
+   flat timing: PASS at fast, hold slack 0.047 ns
+   clock tree: PASS at slow, insertion delay 4.026 ns, skew 0.467 ns
+   memory clock lead: 1.667 ns on the mean, 1.614 to 1.740 ns by pin, against 1.60 within 0.10 and 1.37 to 3.60 by pin
+   registers: 10835 on clk, 3748 of them in 4 lanes, 110 spare flops and 55 spare clock gates among them
+   scan shift: 48 chains, 11018 flops of which 112 spares, 759 cycles at the shift clock
+   FAIL utilization 53.2% over the ceiling of 53% for a routed layout
+   FAIL register u_llr_out.g_entry\[13\].stored\[27\]$_DFF_P_ lies 404.3 um from the nearest full spare cluster (c18), over 400 um
+     clock net _01196_: Metal2 (3178.940 384.620) to (3179.140 387.340) beyond the pin stubs
+     tie tie_hi_2027 sg13g2_tiehi: 4 pins, 121.080 um of wire, loads on rows at 366.660 um, rows at 393.120 um, at fault: loads
+   SIGNOFF PASS lane: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS demod: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS lane_idle: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS demod_idle: 30 passed; not applicable: frozen, rebuilt, faults, record
+   PASS  drc          3 of 3 items passed, 5187 s
+   SIGNOFF PARTIAL demod_drc (not signed off): 1 passed; not run: lock, design, bench, ...
+
+The two faults of the rules report came with the new draw and were found
+once the release runs had started. The clock net joins the clock gate of
+``u_llr_out.g_entry[5]`` to the root buffer of its tree one row above, in
+2.52 um of Metal2, which no single pin's 2 um stub covers. The tie's loads
+span eight rows after the legalization that follows the tree stage's
+sharing. Both, the utilization and the spare reach stand in
+signoff/pending.

@@ -621,7 +621,7 @@ excluded) and the utilization of the rows left for cells.
      - not run
      - not run
      - release_1_2.rst
-   * - ``lane-release-1.2``
+   * - ``lane-release-1.2c``
      - lane
      - ``make signoff`` from a clean checkout of c8de44c: the lane's whole sign-off, SIGNOFF PASS
      - +1.006
@@ -631,7 +631,7 @@ excluded) and the utilization of the rows left for cells.
      - 0
      - 234,001 um2, 59.7% (floorplan check)
      - release_1_2.rst
-   * - ``demod-release-1.2``
+   * - ``demod-release-1.2c``
      - demod
      - the same run: the top's whole sign-off, SIGNOFF FAIL on one DRC marker; flat timing over the top and lanes
      - +0.157 (flat -0.032)
@@ -641,9 +641,9 @@ excluded) and the utilization of the rows left for cells.
      - 1 (M4.b at a north pin of u_lane2)
      - 874,114 um2, 54.2% (floorplan check)
      - release_1_2.rst
-   * - ``demod-idle-1.2``
+   * - ``demod-idle-1.2c``
      - both
-     - ``make signoff-idle`` on the layouts of ``demod-release-1.2``: lane SIGNOFF PASS, top SIGNOFF FAIL on the same DRC marker
+     - ``make signoff-idle`` on the layouts of ``demod-release-1.2c``: lane SIGNOFF PASS, top SIGNOFF FAIL on the same DRC marker
      - as the release
      - as the release
      - as the release
@@ -651,15 +651,135 @@ excluded) and the utilization of the rows left for cells.
      - top 1 (M4.b)
      - idle power: top 1.367 mW, lane 0.003 mW
      - release_1_2.rst
-   * - ``lane-release-bars-1.2``
+   * - ``lane-release-bars-1.2c``
      - lane
-     - ``signoff run signoff/lane.toml --release`` on the lane of ``demod-release-1.2``
+     - ``signoff run signoff/lane.toml --release`` on the lane of ``demod-release-1.2c``
      - +1.006
      - 0
      - +0.114
      - not measured
      - 0
      - 234,001 um2, 59.7%
+     - release_1_2.rst
+   * - ``demod-drc-1.2c``
+     - demod
+     - the top's whole DRC with the kit's extra rules on the layout of ``demod-release-1.2c``
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1 (M4.b, as in the ordinary run); raw reports: 6 more markers inside the lanes, on the lane's own metal near its south edge
+     - not run
+     - release_1_2.rst
+   * - ``abstract-abut``
+     - demod
+     - detailed routing, from 81654c4 with the lane's own metal joined to a pin within 0.21 um and the obstruction abutting it where the wire runs on; failed
+     - +0.354 (global route)
+     - 0
+     - +0.100 (global route)
+     - 724
+     - 15 router violations on TopMetal1 over row H0; 99 lane pins where no wire ends half its width inside the pin
+     - 838,389 um2 at global route
+     - release_1_2.rst
+   * - ``abstract-whole-wire``
+     - demod
+     - detailed routing, with the whole of each pin's own Metal4 wire in the port; failed
+     - +0.079 (global route)
+     - 0
+     - +0.100 (global route)
+     - 143
+     - 5 router violations on Metal4 and Metal5 inside u_lane2
+     - not measured
+     - release_1_2.rst
+   * - ``abstract-1um``
+     - demod
+     - the top's whole sign-off on the layout of 108938e (parts within 1 um, ECO setup margin 0.45 ns)
+     - -0.041 (flat -0.117)
+     - -0.041
+     - +0.053 in the flow (flat +0.047)
+     - 805
+     - 0; no Metal4 notch at the lane pins
+     - 855,702 um2 at global route
+     - release_1_2.rst
+   * - ``data-slew-1.0``
+     - demod
+     - detailed routing, with the top's data nets held to 1.0 ns of slew before routing; stopped
+     - +0.511 (global route)
+     - 0
+     - +0.100 (global route)
+     - 1991
+     - 12 router violations when stopped
+     - 883,714 um2 at global route
+     - release_1_2.rst
+   * - ``eco-0.75``
+     - demod
+     - the top's sign-off on the layout of ``abstract-1um`` with the ECO's setup margin at 0.75 ns (8f71df5)
+     - slack check passed (flat +0.449)
+     - 0
+     - slack check passed (flat +0.047)
+     - 805
+     - see ``demod-release-1.2``
+     - see ``demod-release-1.2``
+     - release_1_2.rst
+   * - ``release-1.2d``
+     - both
+     - ``make signoff`` from a clean checkout of 8f71df5; stopped in the top's sign-off, since the pending list still held the Metal4 notch's rows, under which nothing failed
+     - not run
+     - not run
+     - not run
+     - 805
+     - not run
+     - not run
+     - release_1_2.rst
+   * - ``lane-release-1.2``
+     - lane
+     - ``make signoff`` from a clean checkout of 94f7e49: the lane's whole sign-off, SIGNOFF PASS
+     - +1.006
+     - 0
+     - +0.114
+     - not measured
+     - 0
+     - 234,001 um2, 59.7% (floorplan check)
+     - release_1_2.rst
+   * - ``demod-release-1.2``
+     - demod
+     - the same run: the top's whole sign-off, SIGNOFF PASS; flat timing over the top and lanes
+     - +0.591 (flat +0.449)
+     - 0
+     - +0.074 (flat +0.047)
+     - 805
+     - 0
+     - 857,066 um2, 53.2% (floorplan check)
+     - release_1_2.rst
+   * - ``lane-release-bars-1.2``
+     - lane
+     - ``signoff run signoff/lane.toml --release`` on the lane of ``demod-release-1.2``: SIGNOFF PASS
+     - +1.006
+     - 0
+     - +0.114
+     - not measured
+     - 0
+     - 234,001 um2, 59.7%
+     - release_1_2.rst
+   * - ``demod-release-bars-1.2``
+     - demod
+     - ``signoff run signoff/demod.toml --release`` on the layout of ``demod-release-1.2``: SIGNOFF PASS
+     - +0.591
+     - 0
+     - +0.074
+     - 805
+     - 0
+     - 857,066 um2, 53.2%
+     - release_1_2.rst
+   * - ``demod-idle-1.2``
+     - both
+     - ``make signoff-idle`` on the layouts of ``demod-release-1.2``: lane SIGNOFF PASS, top SIGNOFF PASS
+     - as the release
+     - as the release
+     - as the release
+     - not measured
+     - 0
+     - idle power: top 1.623 mW, lane 0.003 mW
      - release_1_2.rst
    * - ``demod-drc-1.2``
      - demod
@@ -668,6 +788,6 @@ excluded) and the utilization of the rows left for cells.
      - not run
      - not run
      - not run
-     - 1 (M4.b, as in the ordinary run); raw reports: 6 more markers inside the lanes, on the lane's own metal near its south edge
+     - 0; DRC passed, and the raw reports of every deck hold no marker
      - not run
      - release_1_2.rst
