@@ -10,7 +10,7 @@ proc box {x1 y1 x2 y2} {
   return [list [format %.3f $x1] [format %.3f $y1] [format %.3f $x2] [format %.3f $y2]]
 }
 
-proc split_at_pin {piece pin_box gap {abutting {}}} {
+proc split_at_pin {piece pin_box gap abutting} {
   lassign $piece x1 y1 x2 y2
   lassign $pin_box px1 py1 px2 py2
   set gx1 [expr {$px1 - ("west" in $abutting ? 0 : $gap)}]
@@ -144,9 +144,9 @@ foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach pin_box [$bpin getBoxes] {
       set layer [$pin_box getTechLayer]
-      set gap [expr {round($same_net_reach * $dbu)}]
+      set reach [expr {round($same_net_reach * $dbu)}]
       lassign [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]] px1 py1 px2 py2
-      lassign [list [expr {$px1 - $gap}] [expr {$py1 - $gap}] [expr {$px2 + $gap}] [expr {$py2 + $gap}]] gx1 gy1 gx2 gy2
+      lassign [list [expr {$px1 - $reach}] [expr {$py1 - $reach}] [expr {$px2 + $reach}] [expr {$py2 + $reach}]] gx1 gy1 gx2 gy2
       foreach wire $wires {
         lassign $wire wire_layer x1 y1 x2 y2
         if {$wire_layer ne $layer} {
