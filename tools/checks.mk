@@ -12,6 +12,9 @@ GATING_SIM = $(SIMULATE) -nospecify --timescale 1ns/1ps --seed 1 --threads 1 --b
 # LANE RECIPROCAL
 RECIP_SIM = $(SIMULATE) --timescale 1ns/1ps --seed 1 --threads 1 --build-threads $(THREADS) --top tb_lane_recip
 
+# LANE SCALING
+SCALE_SIM = $(SIMULATE) --timescale 1ns/1ps --seed 1 --threads 1 --build-threads $(THREADS) --top tb_lane_scale
+
 # MUTANT PROBES
 # Every register starts at zero, so that a flop without its reset is found by
 # a check of the reset, not by the unknown that it would start with.
