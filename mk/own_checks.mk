@@ -303,7 +303,7 @@ gating-test-bad:
 .PHONY: mutant-probes
 
 MUTANTS := $(OWN_CHECKS)/mutants
-MUTANT_NUMBERS ?= 16 24 90 94 95
+MUTANT_NUMBERS ?= 16 24 31 90 94 95
 MUTANT_APPLY ?= 1
 
 # RTL file, bench and plusarg, then the line that the run must print
@@ -311,6 +311,8 @@ MUTANT_16 := rtl/lane/lane_recip.sv recip +vectors=tests/cases/lane/recip.hex
 MUTANT_16_CHECK := FAIL: [0-9]+ mismatches in [0-9]+ denominators
 MUTANT_24 := rtl/top/idle_ctl.sv gating +test=workload
 MUTANT_24_CHECK := ^gating check close delay: FAIL
+MUTANT_31 := rtl/lane/lane_scale.sv scale +random=1000
+MUTANT_31_CHECK := normal_im of case [0-9]+: -262143, expected -262144
 MUTANT_90 := rtl/top/param_queue.sv gating +test=workload
 MUTANT_90_CHECK := ^gating check wake inputs: FAIL
 MUTANT_94 := rtl/top/param_status.sv gating +test=gating
@@ -322,6 +324,9 @@ MUTANT_95_CHECK := ^gating check idle tail: FAIL
 MUTANT_recip_FILES := tests/lane/recip.f
 MUTANT_recip_SIM = $(RECIP_SIM)
 MUTANT_recip_END := (FAIL|PASS): [0-9]+
+MUTANT_scale_FILES := tests/lane/scale.f
+MUTANT_scale_SIM = $(SCALE_SIM)
+MUTANT_scale_END := (FAIL: [0-9]+ mismatches in|PASS:) [0-9]+ checks
 MUTANT_gating_FILES := tests/gating/files.f
 MUTANT_gating_SIM = $(MUTANT_GATING_SIM) $(GATING_MODELS)
 MUTANT_gating_END := ^gating [a-z_]+: (PASS|FAIL)$$

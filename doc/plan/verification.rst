@@ -330,7 +330,9 @@ test can see, under any input we could construct:
        ``sigma2`` before beat 255. The ``errors`` run reaches this cycle
        for both patterns and still passes with the fault.
 
-The other five fail an own bench. ``make mutant-probes`` applies each with
+The lane's own draw of release 1.2 left one fault alive, 31, which the
+port-level benches cannot reach either. The other six fail an own bench.
+``make mutant-probes`` applies each with
 its script in ``tests/mutants`` to a copy of one RTL file under
 ``build/own_checks/mutants``, runs the bench on the copy and passes only
 when the bench fails with the check given. It prints one line per fault,
@@ -355,6 +357,14 @@ must fail.
        ``CLOSE_DELAY - 1``
      - ``tb_gating``, close delay, ``workload``
      - The gate closes at the 15th quiet edge.
+   * - 31 (lane): bit 0 of the negative limit of ``saturate_normal`` in
+       ``lane_scale`` inverted, on the path of ``normal_im``
+     - ``tb_lane_scale``, ``normal_im`` of each case that saturates low
+     - The limit becomes -2^18 + 1. The stage-5 product with a modulation
+       scale below 4096, shifted right by 12 bits, is -64 times the scale
+       for either limit, so only the stage-4 register differs, which scan
+       can read but no port sees. The script changes the shared line, so
+       ``normal_re`` differs too, and the check names ``normal_im``.
    * - 90: ``!set_ack`` stuck at 1 in ``set_wake`` of ``param_queue``
      - ``tb_gating``, wake inputs, ``workload``
      - A taken request that is still high keeps the gate open.
