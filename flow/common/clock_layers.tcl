@@ -84,3 +84,44 @@ proc nets_with_long_clock_stubs {net_names stub_length} {
   }
   return $found
 }
+
+# A trunk net between two cells in adjacent rows, such as a clock gate and
+# the root buffer of its tree, can keep a Metal2 jog from pin to pin that no
+# route call takes up to Metal4. Its one load is placed beside the driver in
+# the driver's row, on the side of the driving pin, so that the jog becomes
+# a stub. Returns the cells moved.
+proc gather_clock_stub_loads {nets} {
+  set moved {}
+  foreach net $nets {
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "NULL" || [llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set load [[lindex $loads 0] getInst]
+    set source [$driver getInst]
+    if {![[$load getMaster] isCore] || [$load getPlacementStatus] ni {PLACED}} {
+      continue
+    }
+    set source_box [$source getBBox]
+    set pin_box [$driver getBBox]
+    set width [[$load getMaster] getWidth]
+    if {[$pin_box xMin] + [$pin_box xMax] > [$source_box xMin] + [$source_box xMax]} {
+      set x [$source_box xMax]
+    } else {
+      set x [expr {[$source_box xMin] - $width}]
+    }
+    $load setOrient [$source getOrient]
+    $load setLocation $x [$source_box yMin]
+    lappend moved $load
+    puts [format "clock trunk stubs: %s placed beside %s for net %s" [$load getName] [$source getName] [$net getName]]
+  }
+  return $moved
+}

@@ -17,6 +17,7 @@ if {$violations == 0} {
 # tree cell's pin over a Metal3 jog longer than a stub, 2.2 um on one trunk
 # net of demod-route-7, to the next free Metal4 track. Such nets are routed
 # once more, first and alone, which put that one on a track 1.0 um away.
+# A net that still keeps such a jog has its load placed beside its driver.
 if {$violations == 0} {
   source flow/common/wire_boxes.tcl
   set long_stubs [nets_with_long_clock_stubs $trunk_nets $clock_stub_length]
@@ -29,6 +30,29 @@ if {$violations == 0} {
     check_routes $drc_report
     set violations [router_violations $drc_report]
     set long_stubs [nets_with_long_clock_stubs $trunk_nets $clock_stub_length]
+  }
+  if {[llength $long_stubs] > 0} {
+    source flow/common/padding.tcl
+    global_route -start_incremental
+    set gathered [gather_clock_stub_loads $long_stubs]
+    foreach inst $gathered {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    if {[llength $gathered] > 0} {
+      detailed_placement
+    }
+    global_route -end_incremental
+    if {[llength $gathered] > 0} {
+      detailed_route -output_drc $drc_report -verbose 1 {*}[route_nets_first $long_stubs]
+      check_routes $drc_report
+      set violations [router_violations $drc_report]
+      set long_stubs [nets_with_long_clock_stubs $trunk_nets $clock_stub_length]
+    }
   }
   puts "clock trunk stubs: [llength $long_stubs] nets with Metal1 to Metal3 beyond $clock_stub_length um of a pin"
 }
