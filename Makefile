@@ -57,7 +57,7 @@ GRT_TCL := $(addprefix $(FLOW)/common/,grt.tcl clock_layers.tcl clock_report.tcl
 FINISH_TCL := $(addprefix $(FLOW)/common/,route_finish.tcl pin_landings.tcl wire_boxes.tcl violations.tcl \
   clock_report.tcl clock_layers.tcl parasitics.tcl) $(REPORT_TCL)
 ROUTE_TCL := $(FLOW)/common/route.tcl $(FINISH_TCL)
-ECO_TCL := $(addprefix $(FLOW)/common/,eco.tcl via_resistance.tcl sram_clock_balance.tcl scan_enable_split.tcl scan_enable_tree.tcl) $(FINISH_TCL) $(PNR_SETTINGS)
+ECO_TCL := $(addprefix $(FLOW)/common/,eco.tcl tie_bands.tcl via_resistance.tcl sram_clock_balance.tcl scan_enable_split.tcl scan_enable_tree.tcl) $(FINISH_TCL) $(PNR_SETTINGS)
 FINAL_TCL := $(FLOW)/common/final.tcl $(FLOW)/common/gds_merge.py
 
 # LATER STAGES

@@ -165,8 +165,18 @@ global_route -start_incremental
 set late_outputs [buffer_block_outputs]
 puts "block outputs: $late_outputs more buffers after the route"
 detailed_placement
+
+# TIE BANDS, ROUTED
+# The legalizations of this stage are the last, so the ties whose loads
+# they spread beyond a band are split here, and their nets routed again.
+source flow/common/tie_bands.tcl
+set band_ties [split_tie_bands]
+puts "tie bands: [llength $band_ties] ties added"
+if {[llength $band_ties] > 0} {
+  detailed_placement
+}
 global_route -end_incremental
-if {$late_outputs > 0} {
+if {$late_outputs > 0 || [llength $band_ties] > 0} {
   detailed_route -output_drc $drc_report -verbose 1
 }
 check_routes $drc_report

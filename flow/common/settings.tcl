@@ -100,6 +100,10 @@ set setup_margin 0.0
 set tie_max_pins 48
 set tie_max_span {eq_lane {row 300.0 macro 10.0} nutria_demod {row 100.0 macro 10.0}}
 set tie_max_wire 400.0                     ;# um of routed wire on one tie net
+# The repairs and legalizations after the ties were last shared move a tied
+# cell by up to three rows either way, so a row tie's cells may lie within
+# seven adjacent rows (26.46 um).
+set tie_row_band 6                         ;# row steps between a row tie's lowest and highest load
 # Each cluster holds the cells of a small metal-only change. Clusters are
 # placed so that every register lies within the cover distance of one, which
 # leaves room for legalization inside the plan's 250 um in the lane and 400

@@ -456,12 +456,9 @@ proc wire_length {net} {
   return $length
 }
 
-# The loads of a tie must be pins of one macro, cells of one row or cells of
-# one spare cluster. The repairs and legalizations after the ties were last
-# shared move a tied cell by up to three rows either way, so a row tie's
-# cells must lie within seven adjacent rows (26.46 um).
+# The loads of a tie must be pins of one macro, cells of the rows of one
+# band or cells of one spare cluster.
 # Every tie gets a line in the report, and the log lists the ties at fault.
-set tie_row_band 6
 set row_step [expr {round($row_height * $dbu)}]
 set tie_outputs {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
 set max_wire [expr {round($tie_max_wire * $dbu)}]
@@ -550,7 +547,7 @@ foreach inst [$block getInsts] {
   lappend tie_lines [list [llength $faults] "  tie $text"]
 }
 line "ties: a tie's wire is the length of its net's routed paths, and its loads must be pins of one macro,\
-  cells within seven adjacent rows or cells of one spare cluster, within $tie_max_pins pins and $tie_max_wire um"
+  cells within [expr {$tie_row_band + 1}] adjacent rows or cells of one spare cluster, within $tie_max_pins pins and $tie_max_wire um"
 set listed 0
 foreach tie_line $tie_lines {
   lassign $tie_line fault_count text
@@ -566,7 +563,7 @@ if {$ties == 0} {
 } elseif {$tie_faults > 0} {
   line "ties: FAIL, checked $ties tie cells with $tie_pins pins, $tie_faults at fault:\
     [dict get $fault_kinds pins] over $tie_max_pins pins, [dict get $fault_kinds wire] over $tie_max_wire um of wire,\
-    [dict get $fault_kinds unrouted] without wire, [dict get $fault_kinds loads] with loads beyond one macro, seven rows or one cluster"
+    [dict get $fault_kinds unrouted] without wire, [dict get $fault_kinds loads] with loads beyond one macro, [expr {$tie_row_band + 1}] rows or one cluster"
   lappend failed ties
 } else {
   line "ties: PASS, checked $ties tie cells with $tie_pins pins, at most $most_pins pins and [um $longest] um of wire,\
