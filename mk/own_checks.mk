@@ -34,11 +34,11 @@ rules-report:
 	exit $$status
 
 # Each bad case must fail on its own rule alone, and the clean case must pass.
-# The two tie cases must fail for the pin count and the wire length of the
-# tie that each adds. A DEF with an unknown master must stop the report at
+# The three tie cases must fail for the pin count, the wire length and the
+# rows of the tie's loads. A DEF with an unknown master must stop the report at
 # its reader.
 RULES_CASE_ENV = MACRO_LEFS= MACRO_LIBS= SDC=$(RULES_CASES)/rules.sdc
-RULES_BAD_CASES = clock_below_metal4:clock_layers padding:padding reserved_track:reserved_tracks tie_pins:ties tie_wire:ties
+RULES_BAD_CASES = clock_below_metal4:clock_layers padding:padding reserved_track:reserved_tracks tie_pins:ties tie_wire:ties tie_rows:ties
 
 rules-report-bad:
 	@mkdir -p $(RULES)
@@ -56,6 +56,7 @@ rules-report-bad:
 	done
 	grep '^  tie tie_hi_0 sg13g2_tiehi: 49 pins, .*at fault: pins$$' $(RULES)/tie_pins.log
 	grep '^  tie tie_lo_0 sg13g2_tielo: 3 pins, .*at fault: wire$$' $(RULES)/tie_wire.log
+	grep '^  tie tie_lo_0 sg13g2_tielo: 5 pins, .*rows at 0.000 um, rows at 26.460 um, at fault: loads$$' $(RULES)/tie_rows.log
 	sed '0,/ sg13g2_buf_4 /s// sg13g2_no_such_cell /' $(RULES_CASES)/clean.def > $(RULES)/unknown_master.def
 	if env $(RULES_CASE_ENV) LAYOUT=$(RULES)/unknown_master.def REPORT=$(RULES)/unknown_master.rpt \
 	  $(PNR) $(RULES_SCRIPT) > $(RULES)/unknown_master.log 2>&1; then \
