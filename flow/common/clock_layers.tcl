@@ -87,9 +87,9 @@ proc nets_with_long_clock_stubs {net_names stub_length} {
 
 # A trunk net between two cells in adjacent rows, such as a clock gate and
 # the root buffer of its tree, can keep a Metal2 jog from pin to pin that no
-# route call takes up to Metal4. Its one load is placed beside the driver in
-# the driver's row, on the side of the driving pin, so that the jog becomes
-# a stub. Returns the cells moved.
+# route call takes up to Metal4. Its one load is moved beside the driver, on
+# the side of the driving pin, for the legalizer to settle, and its wires
+# are then drawn anew. Returns the cells moved.
 proc gather_clock_stub_loads {nets} {
   set moved {}
   foreach net $nets {

@@ -17,7 +17,8 @@ if {$violations == 0} {
 # tree cell's pin over a Metal3 jog longer than a stub, 2.2 um on one trunk
 # net of demod-route-7, to the next free Metal4 track. Such nets are routed
 # once more, first and alone, which put that one on a track 1.0 um away.
-# A net that still keeps such a jog has its load placed beside its driver.
+# A net that still keeps such a jog has its load moved next to its driver
+# and is routed once more.
 if {$violations == 0} {
   source flow/common/wire_boxes.tcl
   set long_stubs [nets_with_long_clock_stubs $trunk_nets $clock_stub_length]
