@@ -1,32 +1,32 @@
 name,figure,value
 demod,bench_symbol_cycles,256
-demod,cell_area_um2,857094
+demod,cell_area_um2,857113
 demod,core_area_um2,6.40232e+06
 demod,die_area_um2,6.54061e+06
 demod,excepted_endpoints,1994
 demod,exceptions,16
-demod,hold_slack_ns,0.074198
+demod,hold_slack_ns,0.07145
 demod,max_delays_ns,28.695
 demod,period_ns,8.695
-demod,power_mw,167.662
-demod,setup_slack_ns,0.590546
+demod,power_mw,167.664
+demod,setup_slack_ns,0.577407
 demod,synth_cells,27666
 demod,timed_endpoints,33852
-demod,wire_length_um,5.78987e+06
+demod,wire_length_um,5.78983e+06
 demod_idle,bench_symbol_cycles,256
-demod_idle,cell_area_um2,874463
+demod_idle,cell_area_um2,857113
 demod_idle,core_area_um2,6.40232e+06
 demod_idle,die_area_um2,6.54061e+06
-demod_idle,excepted_endpoints,2014
+demod_idle,excepted_endpoints,1994
 demod_idle,exceptions,16
-demod_idle,hold_slack_ns,0.103141
+demod_idle,hold_slack_ns,0.07145
 demod_idle,max_delays_ns,28.695
 demod_idle,period_ns,8.695
-demod_idle,power_mw,1.36712
-demod_idle,setup_slack_ns,0.15677
+demod_idle,power_mw,1.62337
+demod_idle,setup_slack_ns,0.577407
 demod_idle,synth_cells,27666
-demod_idle,timed_endpoints,33892
-demod_idle,wire_length_um,5.86699e+06
+demod_idle,timed_endpoints,33852
+demod_idle,wire_length_um,5.78983e+06
 lane,bench_symbol_cycles,256
 lane,cell_area_um2,234927
 lane,core_area_um2,391693
