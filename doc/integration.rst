@@ -9,12 +9,12 @@ sixteen 512x32 two-port SRAMs stand in four rows, and four hardened
 equalizer lanes (``eq_lane``, instances ``u_lane0`` to ``u_lane3``) stand in
 a row between them. The rest is standard cells.
 
-The figures below come from release 1.2 (commit 94f7e49), whose runs are
+The figures below come from release 1.2 (commit f23440e), whose runs are
 ``demod-release-1.2`` for the top and ``lane-release-1.2`` for the lane,
-unless a table names another. Both levels pass their whole sign-off and
-flat timing passes, but the floorplan check misses the utilization of
-both levels and the spare reach of one register, and the rules report
-finds two faults at the top (README, "Closed and open"), so release 1.1
+unless a table names another. Both levels pass their whole sign-off, flat
+timing passes and the rules report is clean, but the floorplan check
+misses the utilization of both levels and the spare reach of one register
+(README, "Closed and open"), so release 1.1
 (commit a92b85e) stays the last signed-off release. Release 1.2 adds spare
 cells inside both levels (see "Spare cells") and changes nothing at the
 ports.
@@ -169,8 +169,8 @@ Layers kept for the chip
 - Every fourth Metal5 track is kept free over the whole outline, lanes and
   SRAMs included. Track ``n`` lies at 0.210 + 0.420 ``n`` um above the
   block's south edge and is reserved where ``n`` is a multiple of 4, which
-  makes 1,195 of the top's 4,779 tracks. The rules report passes on them at
-  both levels (``demod-release``, ``lane-release``). Each Metal5 shape keeps
+  makes 1,197 of the top's 4,788 tracks. The rules report passes on them at
+  both levels (``demod-release-1.2``, ``lane-release-1.2``). Each Metal5 shape keeps
   half a wire width plus the layer's spacing for its width from the centre
   of a reserved track, and the 0.90 um Metal5 straps sit midway between two
   of them.
@@ -205,24 +205,27 @@ same latency as the rest.
 Corner                  Insertion  Earliest  Mean   Skew   SRAM clock pins ahead of the
                         (latest)                           bank registers
 ======================  =========  ========  =====  =====  ==============================
-slow (1.08 V, 125 C)    4.026      3.558     3.803  0.467  1.667 (1.614 to 1.740 by pin)
-fast (1.32 V, -40 C)    1.937      1.668     1.776  0.269  0.842 (0.810 to 0.866 by pin)
+slow (1.08 V, 125 C)    4.026      3.558     3.798  0.467  1.665 (1.619 to 1.741 by pin)
+fast (1.32 V, -40 C)    1.936      1.668     1.772  0.269  0.841 (0.811 to 0.860 by pin)
 ======================  =========  ========  =====  =====  ==============================
 
 The port budgets refer to the register nearest the mean clock arrival at
 the top's registers (``at_mean_arrival`` in the constraints), and the
-hand-off constraints name that register. In release 1.2 that register is
-``u_bank_array.h_wdata_q[2][31]`` at the slow corner and
-``u_write_path.beat_number[3]`` at the fast corner, and sign-off's timing,
-read without derates, puts it 3.541 ns after the ``clk`` pin at the slow
-corner and 1.668 ns at the fast corner (3.875 and 1.794 ns in the first
-1.2 build, 4.439 and 2.068 ns at 1.1). For ``hclk`` it is 0.828 and
-0.358 ns (0.794 and 0.348 ns in the first 1.2 build, 0.512 and 0.222 ns at
-1.1). The typical corner was not measured for 1.2. The chip's tree must
+hand-off constraints name such a register. In release 1.2 sign-off finds
+``u_bank_array.h_wdata_q[2][14]`` at the slow corner and
+``u_llr_out.g_entry[12].stored[56]`` at the fast corner, and the hand-off
+constraints, written in a session of their own, name
+``u_bank_array.h_wdata_q[6][16]``. Sign-off's timing, read without
+derates, puts the mean arrival 3.542 ns after the ``clk`` pin at the slow
+corner, 2.354 ns at the typical corner and 1.669 ns at the fast corner
+(3.875 and 1.794 ns at the slow and fast corners in the first 1.2 build,
+4.439 and 2.068 ns at 1.1). For ``hclk`` it is 0.828, 0.527 and 0.358 ns
+(0.794 and 0.348 ns at the slow and fast corners in the first 1.2 build,
+0.512 and 0.222 ns at 1.1). The chip's tree must
 deliver ``clk`` to the neighbors' registers balanced to that point.
 
 The SRAM clock pins run about 1.6 ns ahead of the bank registers at the
-slow corner, a scheduled lead that measures 1.667 ns flat. It is built and
+slow corner, a scheduled lead that measures 1.665 ns flat. It is built and
 checked inside the block and needs nothing from the chip.
 
 ``hclk`` and ``clk`` are asynchronous. The crossings between them lie
@@ -345,10 +348,10 @@ constraints.
 ==================  ===================  ==================  ==================
 Slack (ns)          Top                  Lane                Flat, top and lanes
 ==================  ===================  ==================  ==================
-setup, func, slow   +0.591               +1.006              +0.449
-hold, func, fast    +0.074               +0.114              +0.047
+setup, func, slow   +0.577               +1.006              +0.436
+hold, func, fast    +0.071               +0.114              +0.044
 setup, shift, slow  +6.109               +23.449             not run
-hold, shift, fast   +0.074               +0.114              not run
+hold, shift, fast   +0.071               +0.114              not run
 ==================  ===================  ==================  ==================
 
 Hand-off folder

@@ -270,7 +270,7 @@ release's layouts (``demod-release-1.2``, ``demod-idle-1.2``):
      - 1.2
    * - top, workload (clock, sequential, combinational, macros)
      - 164.378 mW (10.987, 29.479, 18.550, 105.362)
-     - 167.662 mW (12.255, 29.756, 19.114, 106.538)
+     - 167.664 mW (12.253, 29.751, 19.123, 106.537)
    * - top, idle tail
      - 1.436 mW
      - 1.623 mW

@@ -531,7 +531,8 @@ out at their cause, but it added 29,000 um2 of cells at global route, 3.4%,
 and the router stood at 12 violations when we stopped it, so it was not
 kept.
 
-Release 1.2 is commit 94f7e49. The first try of the release build, at
+The second build is commit 94f7e49, and its runs carry the suffix ``1.2e``
+in runs.rst. The first try of this build, at
 8f71df5 (``release-1.2d``), was stopped in the top's sign-off: the layout
 no longer had the notch, and sign-off fails a pending row under which
 nothing fails, so the rows went first. We cloned 94f7e49 into an empty
@@ -630,3 +631,171 @@ once the release runs had started. The clock net joins the clock gate of
 span eight rows after the legalization that follows the tree stage's
 sharing. Both, the utilization and the spare reach stand in
 signoff/pending.
+
+Third release build
+-------------------
+
+The second build left two faults in the rules report and one top register
+4.3 um beyond the spare reach. The RTL, the spares, the ties of the place
+and tree stages and the lane's layout stayed as they were, and the top's
+placement, tree and global route are those of the second build, byte for
+byte. Only the route and ECO stages changed.
+
+Clock net on Metal2. The clock gate of ``u_llr_out.g_entry[5]`` drives the
+root buffer of its tree in the row above. Every route call joined the two
+pins, whose ends lie 2.1 um apart, with a 2.52 um Metal2 wire: the wire
+between two pins counts as a way into a pin, and the trunk layers do not
+bind those. Routing the net again, first and alone, kept the wire. The
+finishing step of the route and ECO stages now moves the one load of such
+a net beside its driver, on the side of the driving pin, legalizes it and
+routes both of the load's nets again (7dcbda2). The legalizer put the
+buffer back in the row above, 0.48 um east of where it stood, and the new
+route climbs to Metal4 between the pins, with Metal2 and Metal3 only
+within the stubs. The stage logs read:
+
+.. code-block:: text
+
+   clock trunk stubs: clkbuf_0__01196_ placed beside u_llr_out.g_entry\[5\].u_entry_gate.u_cell for net _01196_
+   clock trunk stubs: 0 nets with Metal1 to Metal3 beyond 2.0 um of a pin
+
+Tie over eight rows. The tree stage had shared the four reset pins of
+``tie_hi_2027`` within three rows. The legalizations after it moved
+``u_read_seq.first_delay[8]`` and ``first_delay[9]`` apart, to the rows at
+393.12 and 366.66 um, eight rows in all. The ECO's legalizations are the last of
+the flow, so the ECO now splits a row tie whose loads span more than seven
+rows: the largest band keeps the tie, and each other band gets a tie of its
+own in its middle row, after which both nets are routed again (079638e).
+The band, six row steps, moved into the flow's settings, where the rules
+report reads it. The rules report had no bad case for this part of its tie
+rule, so ``tie_rows.def`` now ties a flop in the first row and an inverter
+in the eighth to one tie, and fails on the loads alone (a13cef3).
+
+.. code-block:: text
+
+   tie bands: tie_hi_49421 takes 1 loads of tie_hi_2027, rows 393.12 to 393.12 um
+   clock layers: PASS, checked 715 of 1800 clock nets above the leaf level with 16367 shapes on Metal1 to Metal3, 0 at fault
+   ties: PASS, checked 4028 tie cells with 11784 pins, at most 46 pins and 154.200 um of wire, 0 at fault
+
+Spare reach. The place stage spreads the clusters until every register
+lies within 380 um of the register that a cluster is placed at, and 24
+clusters reach 363 um. Measured from the clusters' legalized boxes, as the
+floorplan check measures, the farthest register already stood 404 um from
+cluster 18 after the spares' own legalization: the box of c18 settled some
+20 um from its register, and the register itself moved 17 um. We tried
+two more placements of the spares on the second build's flow:
+
+.. list-table:: Spare reach at the top
+   :header-rows: 1
+
+   * - Attempt
+     - Clusters
+     - Reach after the spares' legalization
+     - Outcome
+   * - cover of 380 um from the registers that the clusters are placed at (the release)
+     - 24, 2.43%
+     - 404 um
+     - 404.3 um in the final layout; routed clean
+   * - cover of 370 um measured on the legalized boxes, a cluster added at the farthest register while any lies beyond (``spare-reach-370``)
+     - 25, 2.53%
+     - 363 um
+     - global route overflow 811 tracks, and the detailed route left 6 shorts on TopMetal1 and Metal5 in channel A near (1008, 576) um after three calls
+   * - cover of 350 um from the start (``spare-cover-350``)
+     - 29, 2.94%
+     - not measured
+     - routed clean with 964 tracks of overflow, but the ECO left 6 nets over the antenna ratio and the final stage stopped
+
+Each placement of the spares draws the top's layout anew, and with it the
+congestion of channel A (``demod_route_margin``). Neither new draw reached
+a layout, so the release keeps the second build's draw and the reach stays
+in signoff/pending with its figure.
+
+Mutant 31 of the lane. The lane's draw of release 1.2 left one fault alive:
+bit 0 of the negative limit in ``saturate_normal`` of ``lane_scale``, on the
+path of ``normal_im``. The limit becomes -2^18 + 1, and the stage-5
+product with any of the three modulation scales, all below 4096, shifted
+right by 12 bits, is the same for either limit, so no port sees it. A unit
+testbench of ``lane_scale`` (``tests/lane/tb_lane_scale.sv``) checks the
+stage-4 registers and the outputs against its own reference, and
+``make mutant-probes`` now catches it there, with six probes in all.
+
+Release 1.2 is commit f23440e. We cloned it into an empty folder and ran
+the same commands as for the second build, with an empty ``HOME``. The
+top's DRC with the extra rules started once the lane's whole sign-off had
+written its report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``make signoff``, 12 steps
+     - 11 passed, 1 failed
+     - 40 min 57 s
+   * - the lane's whole sign-off
+     - SIGNOFF PASS, 28 checks
+     - 6 min 55 s
+   * - the top's whole sign-off
+     - SIGNOFF PASS, 30 checks
+     - 18 min 59 s
+   * - flat timing
+     - setup +0.436 ns at the slow corner, hold +0.044 ns at the fast corner
+     -
+   * - clock check
+     - insertion 4.026 ns and skew 0.467 ns at the slow corner; SRAM lead 1.665 ns on the mean, 1.619 to 1.741 ns by pin
+     -
+   * - floorplan check
+     - utilization 59.7% (lane) and 53.2% (top) over 58% and 53%; one top register 404.3 um from its nearest cluster; spares full and fixed
+     -
+   * - rules report
+     - passed at both levels
+     -
+   * - scan shift, reset checks, gating check
+     - passed; 112 spare flops shift in the chains
+     -
+   * - ``signoff run signoff/lane.toml --release``
+     - SIGNOFF PASS, 29 checks
+     - 6 min 4 s
+   * - ``signoff run signoff/demod.toml --release``
+     - SIGNOFF PASS, 31 checks
+     - 20 min 46 s
+   * - ``make signoff-idle``
+     - lane SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 30 checks; idle power 1.623 mW (top) and 0.003 mW (lane)
+     - 28 min 9 s
+   * - ``make handoff``, ``make handoff-bad``, ``make mutant-probes``
+     - all passed: every view written and read back; each hand-off check failed on its bad input; mutants 16, 24, 31, 90, 94 and 95 each caught
+     - 3 min 33 s, 4 s, 9 s
+   * - top's DRC with the extra rules
+     - SIGNOFF PARTIAL (the run checks DRC alone), DRC passed; the raw reports of all nine decks hold no marker, inside the lanes or elsewhere
+     - 87 min 57 s
+
+Lines from the reports:
+
+.. code-block:: text
+
+   SIGNOFF PASS lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS demod: 30 passed; not applicable: frozen, rebuilt, faults, record
+   flat timing: PASS at slow, setup slack 0.436 ns
+   flat timing: PASS at fast, hold slack 0.044 ns
+   clock tree: PASS at slow, insertion delay 4.026 ns, skew 0.467 ns
+   memory clock lead: 1.665 ns on the mean, 1.619 to 1.741 ns by pin, against 1.60 within 0.10 and 1.37 to 3.60 by pin
+   rules report: PASS on eq_lane, build/lane/9_final.odb
+   rules report: PASS on nutria_demod, build/demod/9_final.odb
+   FAIL utilization 53.2% over the ceiling of 53% for a routed layout
+   FAIL register u_llr_out.g_entry\[13\].stored\[27\]$_DFF_P_ lies 404.3 um from the nearest full spare cluster (c18), over 400 um
+   SIGNOFF PASS lane: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS demod: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS lane_idle: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS demod_idle: 30 passed; not applicable: frozen, rebuilt, faults, record
+   pin order: PASS, 408 pins on the south edge in the neighbors' order and 195 on the west edge
+   read check: PASS, 603 signal pins of nutria_demod in the abstract, Liberty at 3 corners, netlist, parasitics and both modes' constraints read
+   PASS  drc          3 of 3 items passed, 5273 s
+
+The top's route stage differs from the second build's by the root buffer
+of ``_01196_``, 0.48 um east, and the routes of its two nets. The ECO
+starts from that route, so its repairs differ in detail (49,402 placed
+cells against 49,406), and it adds ``tie_hi_49421``. Against the second
+build, the top's setup
+slack moved from +0.591 to +0.577 ns, its hold slack from +0.074 to
++0.071 ns, and flat timing from +0.449 and +0.047 to +0.436 and +0.044 ns.
+The lane is the second build's, byte for byte.

@@ -718,8 +718,8 @@ excluded) and the utilization of the rows left for cells.
      - 0
      - slack check passed (flat +0.047)
      - 805
-     - see ``demod-release-1.2``
-     - see ``demod-release-1.2``
+     - see ``demod-release-1.2e``
+     - see ``demod-release-1.2e``
      - release_1_2.rst
    * - ``release-1.2d``
      - both
@@ -731,7 +731,7 @@ excluded) and the utilization of the rows left for cells.
      - not run
      - not run
      - release_1_2.rst
-   * - ``lane-release-1.2``
+   * - ``lane-release-1.2e``
      - lane
      - ``make signoff`` from a clean checkout of 94f7e49: the lane's whole sign-off, SIGNOFF PASS
      - +1.006
@@ -741,7 +741,7 @@ excluded) and the utilization of the rows left for cells.
      - 0
      - 234,001 um2, 59.7% (floorplan check)
      - release_1_2.rst
-   * - ``demod-release-1.2``
+   * - ``demod-release-1.2e``
      - demod
      - the same run: the top's whole sign-off, SIGNOFF PASS; flat timing over the top and lanes
      - +0.591 (flat +0.449)
@@ -750,6 +750,96 @@ excluded) and the utilization of the rows left for cells.
      - 805
      - 0
      - 857,066 um2, 53.2% (floorplan check)
+     - release_1_2.rst
+   * - ``lane-release-bars-1.2e``
+     - lane
+     - ``signoff run signoff/lane.toml --release`` on the lane of ``demod-release-1.2e``: SIGNOFF PASS
+     - +1.006
+     - 0
+     - +0.114
+     - not measured
+     - 0
+     - 234,001 um2, 59.7%
+     - release_1_2.rst
+   * - ``demod-release-bars-1.2e``
+     - demod
+     - ``signoff run signoff/demod.toml --release`` on the layout of ``demod-release-1.2e``: SIGNOFF PASS
+     - +0.591
+     - 0
+     - +0.074
+     - 805
+     - 0
+     - 857,066 um2, 53.2%
+     - release_1_2.rst
+   * - ``demod-idle-1.2e``
+     - both
+     - ``make signoff-idle`` on the layouts of ``demod-release-1.2e``: lane SIGNOFF PASS, top SIGNOFF PASS
+     - as the release
+     - as the release
+     - as the release
+     - not measured
+     - 0
+     - idle power: top 1.623 mW, lane 0.003 mW
+     - release_1_2.rst
+   * - ``demod-drc-1.2e``
+     - demod
+     - the top's whole DRC with the kit's extra rules on the layout of ``demod-release-1.2e``
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0; DRC passed, and the raw reports of every deck hold no marker
+     - not run
+     - release_1_2.rst
+   * - ``eco-stub-ties``
+     - demod
+     - route, ECO and final stages of ``demod-release-1.2e`` with the clock stub move and the tie bands (079638e); rules report
+     - +0.822 (flow, after the ECO)
+     - 0
+     - +0.074 (flow)
+     - 805
+     - 0; rules report passed at both levels
+     - 1,612,191 um2 of rows, as ``demod-release-1.2e``
+     - release_1_2.rst
+   * - ``spare-reach-370``
+     - demod
+     - detailed routing, with the spare reach measured on the legalized clusters at 370 um (25 clusters); stopped by the route stage
+     - +0.651 (global route)
+     - 0
+     - +0.083 (global route)
+     - 811
+     - 6 router violations (TopMetal1 and Metal5 shorts in channel A)
+     - 845,258 um2 at global route
+     - release_1_2.rst
+   * - ``spare-cover-350``
+     - demod
+     - final stage, with the spares spread to 350 um (29 clusters); stopped on 6 nets over the antenna ratio after the ECO
+     - +0.786 (flow, after the ECO)
+     - 0
+     - +0.099 (flow)
+     - 964
+     - 0 router violations; 6 antenna nets
+     - 834,751 um2 at global route
+     - release_1_2.rst
+   * - ``lane-release-1.2``
+     - lane
+     - ``make signoff`` from a clean checkout of f23440e: the lane's whole sign-off, SIGNOFF PASS; the lane's layout of ``lane-release-1.2e``, byte for byte
+     - +1.006
+     - 0
+     - +0.114
+     - not measured
+     - 0
+     - 234,001 um2, 59.7% (floorplan check)
+     - release_1_2.rst
+   * - ``demod-release-1.2``
+     - demod
+     - the same run: the top's whole sign-off, SIGNOFF PASS; flat timing over the top and lanes; rules report clean at both levels
+     - +0.577 (flat +0.436)
+     - 0
+     - +0.071 (flat +0.044)
+     - 805
+     - 0
+     - 857,086 um2, 53.2% (floorplan check)
      - release_1_2.rst
    * - ``lane-release-bars-1.2``
      - lane
@@ -764,12 +854,12 @@ excluded) and the utilization of the rows left for cells.
    * - ``demod-release-bars-1.2``
      - demod
      - ``signoff run signoff/demod.toml --release`` on the layout of ``demod-release-1.2``: SIGNOFF PASS
-     - +0.591
+     - +0.577
      - 0
-     - +0.074
+     - +0.071
      - 805
      - 0
-     - 857,066 um2, 53.2%
+     - 857,086 um2, 53.2%
      - release_1_2.rst
    * - ``demod-idle-1.2``
      - both

@@ -107,6 +107,15 @@ the top's placement goes: 24 in release 1.2 (672 cells, 2.43% of 27,666).
 We kept the reach, since a cluster out of reach is of no use to a
 metal-only change, and list the share as a miss.
 
+The centres are registers, but the check measures from the centre of a
+cluster's legalized box, which can settle 20 um or more from its register.
+In release 1.2 one top register lies 404.3 um from its nearest cluster for
+this reason. A place stage that measured the legalized boxes and added a
+25th cluster, and one that spread the clusters to 350 um from the start
+(29 clusters), each drew a top layout that did not reach the final stage,
+so the miss stands in signoff/pending (runs/release_1_2.rst, "Third
+release build").
+
 Tie cells
 ~~~~~~~~~
 
@@ -132,7 +141,10 @@ reset pins.
 The place stage shares the ties, and the clock tree stage shares them again
 once its moves have taken cells into other rows. The later repairs still
 move a tied cell by up to three rows either way, so a row tie's loads must
-lie within seven adjacent rows (26.46 um). Sign-off's timer skips constant
+lie within seven adjacent rows (26.46 um). The ECO's legalizations are the
+last, so the ECO splits a row tie whose loads they spread further: the
+largest band of loads keeps the tie, and each other band gets its own.
+Sign-off's timer skips constant
 nets, so the rules report counts the pins and the routed wire of every tie
 cell, against 48 pins and 400 um, and checks that its loads belong to one
 macro, those seven rows or one cluster.
@@ -152,5 +164,5 @@ runs/release_1_2.rst, "Area".
 At the top the 4,096 ties of the SRAMs' pins and the tree behind the rows'
 reset ties (42,170 um2 together at release 1.1) became shared ties (29,147
 um2), and the spares add 11,313 um2. Neither level reaches its target:
-release 1.2 holds 59.7% in the lane and 54.2% at the top, listed in
+release 1.2 holds 59.7% in the lane and 53.2% at the top, listed in
 signoff/pending.
