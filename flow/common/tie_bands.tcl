@@ -16,7 +16,8 @@ proc split_tie_bands {} {
       continue
     }
     set level [expr {[$master getName] eq "sg13g2_tiehi" ? "hi" : "lo"}]
-    set output [$inst findITerm [expr {$level eq "hi" ? "L_HI" : "L_LO"}]]
+    set output_pin [expr {$level eq "hi" ? "L_HI" : "L_LO"}]
+    set output [$inst findITerm $output_pin]
     set net [$output getNet]
     if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
       continue
@@ -77,7 +78,7 @@ proc split_tie_bands {} {
       $tie setLocation [lindex $xs [expr {[llength $xs] / 2}]] [lindex $middle 0]
       $tie setPlacementStatus PLACED
       set new_net [odb::dbNet_create $block ${name}_net]
-      [$tie findITerm [expr {$level eq "hi" ? "L_HI" : "L_LO"}]] connect $new_net
+      [$tie findITerm $output_pin] connect $new_net
       foreach member $members {
         set iterm [lindex $member 2]
         $iterm disconnect
