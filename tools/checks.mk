@@ -15,6 +15,9 @@ RECIP_SIM = $(SIMULATE) --timescale 1ns/1ps --seed 1 --threads 1 --build-threads
 # LANE SCALING
 SCALE_SIM = $(SIMULATE) --timescale 1ns/1ps --seed 1 --threads 1 --build-threads $(THREADS) --top tb_lane_scale
 
+# LANE COMBINING
+COMBINE_SIM = $(SIMULATE) --timescale 1ns/1ps --seed 1 --threads 1 --build-threads $(THREADS) --top tb_lane_combine
+
 # MUTANT PROBES
 # Every register starts at zero, so that a flop without its reset is found by
 # a check of the reset, not by the unknown that it would start with.
