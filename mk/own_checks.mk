@@ -295,6 +295,28 @@ gating-test-bad:
 	$(call gating_fails,gating,duplicate,^BENCH FAIL .*beat 0: first 0 last 1)
 	$(call gating_fails,gating,withdraw,^BENCH FAIL .*withdrawn or changed while llr_ready was low)
 
+# LANE COMBINING
+# The combining stage forms each conjugate product with three multipliers.
+# Its bench compares it with the four products written out, for every input
+# at the edges of its range and for random inputs. A copy with one sign of
+# the shared terms turned must fail.
+.PHONY: lane-combine-test lane-combine-test-bad
+COMBINE := $(OWN_CHECKS)/combine
+
+lane-combine-test:
+	@mkdir -p $(COMBINE)
+	$(COMBINE_SIM) -f tests/lane/combine.f > $(COMBINE)/run.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL):' $(COMBINE)/run.log || tail -20 $(COMBINE)/run.log; exit $$status
+
+lane-combine-test-bad:
+	@mkdir -p $(COMBINE)/bad
+	sed 's/assign y0_diff = y0_im - y0_re;/assign y0_diff = y0_re - y0_im;/' rtl/lane/lane_combine.sv > $(COMBINE)/bad/lane_combine.sv
+	! cmp -s rtl/lane/lane_combine.sv $(COMBINE)/bad/lane_combine.sv
+	sed 's|^rtl/lane/lane_combine.sv$$|$(COMBINE)/bad/lane_combine.sv|' tests/lane/combine.f > $(COMBINE)/bad/combine.f
+	if $(COMBINE_SIM) -f $(COMBINE)/bad/combine.f > $(COMBINE)/bad/run.log 2>&1; then \
+	  echo "lane combine: the turned sign passed"; exit 1; fi
+	grep -E '^FAIL: [1-9][0-9]* mismatches in [0-9]+ checks' $(COMBINE)/bad/run.log
+
 # MUTANT PROBES
 # Each survivor of the sign-off's mutant draw is applied by its script in
 # tests/mutants to a copy of one RTL file, and an own bench must fail on the

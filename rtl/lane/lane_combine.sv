@@ -28,11 +28,35 @@ module lane_combine
   logic [2*LANE_BITS-1:0]       power1;
   logic [SIGMA_BITS-1:0]        sigma2_delayed;
 
+  // Each conjugate product takes three multipliers and one shared term, for
+  // the same integers as four multipliers:
+  //   re = h_re y_re + h_im y_im = y_re (h_re - h_im) + h_im (y_re + y_im)
+  //   im = h_re y_im - h_im y_re = y_re (h_re - h_im) + h_re (y_im - y_re)
+  // Sums and differences of two LANE_BITS operands take one bit more, and
+  // every result fits the 2*LANE_BITS+1 bits of the stage register.
+  logic signed [LANE_BITS:0]    h0_diff;
+  logic signed [LANE_BITS:0]    h1_diff;
+  logic signed [LANE_BITS:0]    y0_sum;
+  logic signed [LANE_BITS:0]    y1_sum;
+  logic signed [LANE_BITS:0]    y0_diff;
+  logic signed [LANE_BITS:0]    y1_diff;
+  logic signed [2*LANE_BITS:0]  common0;
+  logic signed [2*LANE_BITS:0]  common1;
+
+  assign h0_diff = h0_re - h0_im;
+  assign h1_diff = h1_re - h1_im;
+  assign y0_sum  = y0_re + y0_im;
+  assign y1_sum  = y1_re + y1_im;
+  assign y0_diff = y0_im - y0_re;
+  assign y1_diff = y1_im - y1_re;
+  assign common0 = y0_re * h0_diff;
+  assign common1 = y1_re * h1_diff;
+
   always_ff @(posedge clk_stage1) begin
-    dot0_re <= h0_re * y0_re + h0_im * y0_im;
-    dot0_im <= h0_re * y0_im - h0_im * y0_re;
-    dot1_re <= h1_re * y1_re + h1_im * y1_im;
-    dot1_im <= h1_re * y1_im - h1_im * y1_re;
+    dot0_re <= common0 + h0_im * y0_sum;
+    dot0_im <= common0 + h0_re * y0_diff;
+    dot1_re <= common1 + h1_im * y1_sum;
+    dot1_im <= common1 + h1_re * y1_diff;
     power0 <= h0_re * h0_re + h0_im * h0_im;
     power1 <= h1_re * h1_re + h1_im * h1_im;
     sigma2_delayed <= sigma2;
