@@ -1,6 +1,7 @@
 source flow/common/load.tcl
 source flow/common/padding.tcl
 source flow/common/clock_report.tcl
+source flow/common/hold_repair.tcl
 
 # ROUTER SETTINGS
 if {[info exists ::env(PNR_SETTINGS)]} {
@@ -89,7 +90,7 @@ detailed_placement
 # Hold is met at the fast corner with margin, which the SRAM inputs need.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin [dict get $routed_setup_margins $::env(TOP)]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 source flow/common/scan_enable_split.tcl
 detailed_placement
 

@@ -37,7 +37,10 @@ source flow/common/parasitics.tcl
 balance_sram_lead $bank_clocks 4 $drc_report
 
 define_process_corner -ext_model_index 0 X
+source flow/common/hold_repair.tcl
+set before_repair [instance_names]
 repair_on_extraction $eco_setup_margin $eco_hold_margin $::env(EXTRACTION_RULES) $eco_limit_margin $drc_report
+keep_hold_cells $before_repair
 
 # LIMITS ON EXTRACTED WIRES
 # The repair above calls for slew and load repair only where a limit itself

@@ -2,6 +2,7 @@ set clock_tree_built 1
 source flow/common/load.tcl
 source flow/common/padding.tcl
 source flow/common/clock_report.tcl
+source flow/common/hold_repair.tcl
 
 # CAPACITY
 # The reserved Metal5 tracks stay blocked by the obstructions of the grid stage.
@@ -36,7 +37,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin [dict get $routed_setup_margins $::env(TOP)]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 

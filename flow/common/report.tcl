@@ -11,4 +11,6 @@ report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_c
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $report.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.drv.rpt
 report_design_area
+source flow/common/hold_repair.tcl
+report_hold_cells
 source flow/common/area.tcl

@@ -157,6 +157,14 @@ set sram_clock_delay_buffer sg13g2_buf_4              ;# about 0.14 ns at the sl
 # Hold is repaired with this margin on estimated wires. A trial at 0.05 ns
 # at the top left the flat hold at the LLR output ports at -0.004 ns.
 set hold_margin 0.1
+# The first pass of the hold repair takes the delay cell, to the margin less
+# about one buffer's delay at the fast corner (buf_1, 0.049 ns); the second
+# takes buffers. Delay cells stay under the flow's don't-use list elsewhere.
+set hold_delay_cells sg13g2_dlygate4sd3_1
+set hold_buffer_cells sg13g2_buf_*
+set hold_input_buffer sg13g2_buf_1
+set hold_delay_lowering 0.05
+set hold_cell_names hold*
 set scan_enable_fanout 8
 set scan_enable_buffer sg13g2_buf_4
 
