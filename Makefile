@@ -10,9 +10,14 @@ SRAM_LIB := $(PDK)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
 export THREADS
 export TECH_LEF := $(CELLS)/lef/sg13g2_tech.lef
 export SC_LEF := $(CELLS)/lef/sg13g2_stdcell.lef
-export SLOW_LIB := $(CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-export FAST_LIB := $(CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-export TYP_LIB := $(CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+# The cells' timing comes from the flow platform's Liberty (revision 0.1.3),
+# which sign-off reads. The kit's revision 0.1.4 gives most input pins a
+# range of capacitance, and its early minimum cost the lane's hold-critical
+# endpoints 21 ps at the fast corner against sign-off.
+CELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+export SLOW_LIB := $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib
+export FAST_LIB := $(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib
+export TYP_LIB := $(CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib
 export RC_SETTINGS := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 export EXTRACTION_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 CELL_GDS := $(CELLS)/gds/sg13g2_stdcell.gds
@@ -79,7 +84,7 @@ LANE := $(BUILD)/lane
 LANE_SDC ?= constraints/lane_func.sdc
 LANE_ENV = TOP=eq_lane BUILD_DIR=$(LANE) SDC=$(LANE_SDC) MACRO_LEFS=$(SRAM) MACRO_SLOW_LIBS= MACRO_FAST_LIBS=
 
-$(eval $(call stamp,$(LANE)/synth,,tools/synth.tcl tools/tools.mk $(LANE_RTL) $(LANE_SDC),$(LANE_RTL) $(LANE_SDC)))
+$(eval $(call stamp,$(LANE)/synth,,tools/synth.tcl tools/tools.mk $(LANE_RTL) $(LANE_SDC),$(LANE_RTL) $(LANE_SDC) $(SLOW_LIB) $(FAST_LIB)))
 $(LANE)/synth.v: $(LANE)/synth.sum
 	env $(LANE_ENV) OUT_DIR=$(LANE) RTL_FILES="$(LANE_RTL)" BLACKBOXES= \
 	  $(SYNTHESIS) > $(LANE)/synth.log 2>&1 || { tail -20 $(LANE)/synth.log; exit 1; }
@@ -177,7 +182,7 @@ DEMOD_ENV = TOP=nutria_demod BUILD_DIR=$(DEMOD) SDC=$(DEMOD_SDC) \
   MACRO_SLOW_LIBS="$(SRAM_LIB)_slow_1p08V_125C.lib $(LANE)/eq_lane_slow.lib" \
   MACRO_FAST_LIBS="$(SRAM_LIB)_fast_1p32V_m55C.lib $(LANE)/eq_lane_fast.lib"
 
-$(eval $(call stamp,$(DEMOD)/synth,$(LANE)/views.sum,tools/synth.tcl tools/tools.mk rtl/files.f $(RTL_FILES) $(DEMOD_SDC),$(RTL_FILES) $(DEMOD_SDC)))
+$(eval $(call stamp,$(DEMOD)/synth,$(LANE)/views.sum,tools/synth.tcl tools/tools.mk rtl/files.f $(RTL_FILES) $(DEMOD_SDC),$(RTL_FILES) $(DEMOD_SDC) $(SLOW_LIB) $(FAST_LIB)))
 $(DEMOD)/synth.v: $(DEMOD)/synth.sum | $(LANE)/eq_lane.lef
 	env $(DEMOD_ENV) OUT_DIR=$(DEMOD) RTL_FILES="$(RTL_FILES)" BLACKBOXES=eq_lane \
 	  $(SYNTHESIS) > $(DEMOD)/synth.log 2>&1 || { tail -20 $(DEMOD)/synth.log; exit 1; }
