@@ -22,10 +22,13 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Crossbar inputs, driven from the top's mux after up to 2.5 mm of wire
+# Crossbar inputs, driven from the top's mux after up to 2.5 mm of wire. At
+# the fast corner the earliest of them reached a lane pin 0.271 ns after the
+# lane's mean clock arrival (release 1.2 on sign-off's extraction, make
+# lane-inputs), so the minimum delay is that less a margin of 0.12 ns.
 set crossbar_inputs [get_ports {in_valid in_mod[*] in_y0[*] in_y1[*] in_h0[*] in_h1[*] in_sigma2[*]}]
 set_input_delay {*}$outside -max 6.0 $crossbar_inputs
-set_input_delay {*}$outside -min 0.0 $crossbar_inputs
+set_input_delay {*}$outside -min 0.15 $crossbar_inputs
 
 # LLR outputs, taken by the skid buffer at the south-east of the top
 set llr_outputs [get_ports {out_valid out_llr[*]}]

@@ -35,7 +35,7 @@ set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 # Functional ports, quiet while shifting and kept at their functional budgets
 set crossbar_inputs [get_ports {in_valid in_mod[*] in_y0[*] in_y1[*] in_h0[*] in_h1[*] in_sigma2[*]}]
 set_input_delay {*}$outside -max 6.0 $crossbar_inputs
-set_input_delay {*}$outside -min 0.0 $crossbar_inputs
+set_input_delay {*}$outside -min 0.15 $crossbar_inputs
 set llr_outputs [get_ports {out_valid out_llr[*]}]
 set_output_delay {*}$outside -max 6.0 $llr_outputs
 set_output_delay {*}$outside -min 0.0 $llr_outputs

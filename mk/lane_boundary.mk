@@ -54,3 +54,24 @@ lane-boundary-bad:
 	$(call lane_boundary_fails,views_no_lane,views,LANE_INSTANCES="$(LANE_BOUNDARY_NO_LANE)",^lane boundary: FAIL at slow. no lane instance u_lane4$$)
 	$(call lane_boundary_fails,flat_lane_as_top,flat,TOP_NETLIST=$(FLAT_LANE_NETLIST),^lane boundary: FAIL at slow. read_verilog )
 	$(call lane_boundary_fails,views_lane_as_top,views,TOP_NETLIST=$(FLAT_LANE_NETLIST),^lane boundary: FAIL at slow. link_design )
+
+# LANE INPUT ARRIVALS
+# The earliest arrival of the crossbar data at each lane, at the fast corner,
+# from which the lane's minimum input delays are set.
+.PHONY: lane-inputs lane-inputs-bad
+LANE_INPUT_BUSES := in_valid in_mod in_y0 in_y1 in_h0 in_h1 in_sigma2
+LANE_INPUTS_RESULTS = grep -E '^(lane clock|lane inputs|lane inputs at [a-z]+):'
+
+lane-inputs:
+	@mkdir -p $(LANE_BOUNDARY)
+	env $(call flat_env,fast) CHECK="lane inputs" LANE_INPUT_BUSES="$(LANE_INPUT_BUSES)" \
+	  $(PNR) scripts/flat_timing/lane_inputs.tcl > $(LANE_BOUNDARY)/inputs_fast.log 2>&1; status=$$?; \
+	  $(LANE_INPUTS_RESULTS) $(LANE_BOUNDARY)/inputs_fast.log || tail -20 $(LANE_BOUNDARY)/inputs_fast.log; exit $$status
+
+lane-inputs-bad:
+	@mkdir -p $(LANE_BOUNDARY)/bad
+	if env $(call flat_env,fast) CHECK="lane inputs" LANE_INPUT_BUSES="in_y0 in_absent" \
+	  $(PNR) scripts/flat_timing/lane_inputs.tcl > $(LANE_BOUNDARY)/bad/inputs_absent.log 2>&1; then \
+	  echo "lane inputs: an absent bus passed"; exit 1; fi
+	grep -q '^lane inputs: FAIL at fast, no lane input in_absent$$' $(LANE_BOUNDARY)/bad/inputs_absent.log
+	@echo "lane inputs: an absent bus fails"
