@@ -125,10 +125,11 @@ lane-check-floorplan: $(LANE)/$(FLOORPLAN_STAGE).odb
 
 # The check must fail on a reserved Metal5 track whose blockage moved to Metal4, on a chain cut at its first
 # scan input, on in_valid moved to the west edge, on a spare removed, moved by ten sites, resized or left
-# free to move, and on a missing spare list. Utilization and routing layers have no bad input.
-# $(1) case, $(2) DEF, $(3) expected message, $(4) spare list
+# free to move, on a missing spare list, and on a share counted against a netlist of synthesis cut to 5,000
+# cells. Utilization and routing layers have no bad input.
+# $(1) case, $(2) DEF, $(3) expected message, $(4) spare list, $(5) more settings
 define expect_floorplan_fault
-env $(LANE_ENV) DEF=$(2) SPARE_LIST=$(or $(4),$(LANE_SPARES)) $(PNR) scripts/check_floorplan.tcl > $(FLOORPLAN_BAD)/$(1).log 2>&1; \
+env $(LANE_ENV) DEF=$(2) SPARE_LIST=$(or $(4),$(LANE_SPARES)) $(5) $(PNR) scripts/check_floorplan.tcl > $(FLOORPLAN_BAD)/$(1).log 2>&1; \
   if [ $$? -eq 0 ]; then echo "check_floorplan passed the $(1) case"; exit 1; fi
 @grep '^FAIL' $(FLOORPLAN_BAD)/$(1).log | head -5
 @grep -Eq '$(3)' $(FLOORPLAN_BAD)/$(1).log || { echo "check_floorplan: no '$(3)' in the $(1) case"; tail -20 $(FLOORPLAN_BAD)/$(1).log; exit 1; }
@@ -151,3 +152,5 @@ lane-check-floorplan-bad: $(LANE)/$(FLOORPLAN_STAGE).odb
 	$(call expect_floorplan_fault,spare_resized,$(FLOORPLAN_BAD)/spare_resized.def,^FAIL spare spare_c0_buf_0 is sg13g2_buf_4$(comma) listed as sg13g2_buf_2)
 	$(call expect_floorplan_fault,spare_placed,$(FLOORPLAN_BAD)/spare_placed.def,^FAIL spare spare_c0_xor2_0 is PLACED$(comma) not fixed)
 	$(call expect_floorplan_fault,spare_list,$(FLOORPLAN_DEF),^FAIL spare list .*absent_spares.txt. is missing,$(FLOORPLAN_BAD)/absent_spares.txt)
+	awk '/^ *sg13g2_/ { cells++ } cells <= 5000' $(LANE)/synth.v > $(FLOORPLAN_BAD)/cut_synth.v
+	$(call expect_floorplan_fault,spare_share,$(FLOORPLAN_DEF),^FAIL spare share [0-9.]+% of the 5000 cells at synthesis$(comma) outside 1% to 2%,,SYNTH_NETLIST=$(FLOORPLAN_BAD)/cut_synth.v)

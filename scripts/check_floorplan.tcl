@@ -11,6 +11,7 @@ set chain_length 600
 set chains [dict create eq_lane {clk 8} nutria_demod {clk 14 hclk 2}]
 set hclk_chains {14 15}
 set spare_reach [dict create eq_lane 250.0 nutria_demod 400.0]   ;# register to a full cluster's centre
+set spare_share_bounds [dict create eq_lane {0.01 0.02} nutria_demod {0.01 0.03}]   ;# of the cells at synthesis
 
 # LAYOUT AND FLOW SETTINGS
 source flow/common/settings.tcl
@@ -612,6 +613,33 @@ puts "spares: [dict size $clusters] clusters, [llength $full] full, $spare_cells
 puts "spare diodes: [join $diodes {, }]"
 puts [format "spare share: %d of %d cells, %.2f%%" $spare_cells $level_cells \
   [expr {$level_cells > 0 ? 100.0 * $spare_cells / $level_cells : 0.0}]]
+
+# The share bounds count against the level's cells at synthesis.
+set synthesis_cells 0
+set synthesis_netlist [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "$::env(BUILD_DIR)/synth.v"}]
+if {![file readable $synthesis_netlist]} {
+  fault "cannot read the netlist of synthesis $synthesis_netlist to count the spare share against"
+} else {
+  set netlist [open $synthesis_netlist]
+  foreach line [split [read $netlist] "\n"] {
+    if {[regexp {^\s*sg13g2_\S+\s+\S+\s*\(} $line]} {
+      incr synthesis_cells
+    }
+  }
+  close $netlist
+  lassign [dict get $spare_share_bounds $top] share_low share_high
+  if {$synthesis_cells == 0} {
+    fault "no cells in the netlist of synthesis"
+  } else {
+    set share [expr {double($spare_cells) / $synthesis_cells}]
+    if {$share < $share_low || $share > $share_high} {
+      fault [format "spare share %.2f%% of the %d cells at synthesis, outside %.0f%% to %.0f%%" \
+        [expr {100 * $share}] $synthesis_cells [expr {100 * $share_low}] [expr {100 * $share_high}]]
+    }
+    puts [format "spare share at synthesis: %d of %d cells, %.2f%%, bounds %.0f%% to %.0f%%" $spare_cells $synthesis_cells \
+      [expr {100 * $share}] [expr {100 * $share_low}] [expr {100 * $share_high}]]
+  }
+}
 
 # REACH
 # Functional registers leave out clock gates, lockup latches and the spares.

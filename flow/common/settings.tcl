@@ -107,7 +107,8 @@ set tie_row_band 6                         ;# row steps between a row tie's lowe
 # Each cluster holds the cells of a small metal-only change. Clusters are
 # placed so that every register lies within the cover distance of one, which
 # leaves room for legalization inside the plan's 250 um in the lane and 400
-# um at the top. They aim at 1% to 2% of the level's cells at synthesis.
+# um at the top. They take 1% to 2% of the lane's cells at synthesis and 1%
+# to 3% of the top's, whose registers lie in bands over 3.25 mm.
 set spare_mix {
   dff sg13g2_sdfrbpq_1 2
   mux2 sg13g2_mux2_1 2
@@ -123,8 +124,7 @@ set spare_mix {
 }
 set spare_tie_master sg13g2_tielo
 set spare_cover {eq_lane 220.0 nutria_demod 380.0}
-set spare_share {0.01 0.02}
-set spare_share_limit 0.03                 ;# where the cover needs more than 2%
+set spare_share {eq_lane {0.01 0.02} nutria_demod {0.01 0.03}}
 set spare_max_spread 100.0                 ;# um, the widest extent of a cluster's cells
 
 # CLOCK TREE AND GLOBAL ROUTE REPAIR

@@ -167,8 +167,9 @@ foreach line [split [read $netlist] "\n"] {
   }
 }
 close $netlist
-set min_clusters [expr {int(ceil([lindex $spare_share 0] * $design_cells / $cluster_cells))}]
-set max_clusters [expr {int(floor($spare_share_limit * $design_cells / $cluster_cells))}]
+lassign [dict get $spare_share $top] share_low share_high
+set min_clusters [expr {int(ceil($share_low * $design_cells / $cluster_cells))}]
+set max_clusters [expr {int(floor($share_high * $design_cells / $cluster_cells))}]
 
 proc nearest_register {point} {
   set best ""
@@ -295,13 +296,7 @@ if {[llength $centres] == 0} {
   error [format "spares: %d clusters leave a register farther than %.0f um from the nearest" \
     $max_clusters [expr {$cover / $dbu}]]
 }
-set share [expr {double([llength $centres] * $cluster_cells) / $design_cells}]
-puts [format "spares: %d clusters of %d cells, %.2f%% of the %d cells at synthesis, every register within %.0f um of a centre" \
-  [llength $centres] $cluster_cells [expr {100 * $share}] $design_cells [expr {$best_distance / $dbu}]]
-if {$share > [lindex $spare_share 1]} {
-  puts [format "spares: %.2f%% of the cells, above the %.0f%% aimed at, since no fewer clusters reach every register" \
-    [expr {100 * $share}] [expr {100 * [lindex $spare_share 1]}]]
-}
+puts [format "spares: %d clusters placed, every register within %.0f um of a centre" [llength $centres] [expr {$best_distance / $dbu}]]
 
 # CELLS
 # Every input is tied low by the cluster's own tie cell, but for the flops'
@@ -317,33 +312,30 @@ proc spare_inst {master_name name x y} {
   return $inst
 }
 
-set scan_enable [port_net scan_en]
-set spare_insts {}
-set spare_file [open $::env(BUILD_DIR)/spares.txt w]
-set cluster 0
-foreach centre $centres {
-  lassign $centre x y
-  set clock $core_clock
+# Cells of cluster index at the point given, as a list
+proc spare_cluster {index x y} {
+  set block [ord::get_db_block]
+  set clock $::core_clock
   set port clk
-  if {$top eq "nutria_demod" && $cluster == 0} {
+  if {$::top eq "nutria_demod" && $index == 0} {
     set clock [port_net hclk]
     set port hclk
   }
-  if {![info exists domain_reset($port)]} {
+  if {![info exists ::domain_reset($port)]} {
     error "spares: domain $port has no reset"
   }
-  set reset [$block findNet $domain_reset($port)]
-  set row_y [expr {$y - $y % int(round($row_height * $dbu))}]
+  set reset [$block findNet $::domain_reset($port)]
+  set row_y [expr {$y - $y % int(round($::row_height * $::dbu))}]
 
-  set tie [spare_inst $spare_tie_master spare_c${cluster}_tie_0 $x $row_y]
-  set tie_net [odb::dbNet_create $block spare_c${cluster}_tie_net]
+  set tie [spare_inst $::spare_tie_master spare_c${index}_tie_0 $x $row_y]
+  set tie_net [odb::dbNet_create $block spare_c${index}_tie_net]
   [$tie findITerm L_LO] connect $tie_net
-  lappend spare_insts $tie
+  set insts [list $tie]
 
-  foreach {kind master count} $spare_mix {
+  foreach {kind master count} $::spare_mix {
     for {set n 0} {$n < $count} {incr n} {
-      set inst [spare_inst $master spare_c${cluster}_${kind}_$n $x $row_y]
-      lappend spare_insts $inst
+      set inst [spare_inst $master spare_c${index}_${kind}_$n $x $row_y]
+      lappend insts $inst
       foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} {
           continue
@@ -353,7 +345,7 @@ foreach centre $centres {
           RESET_B { $iterm connect $reset }
           SCE {
             if {$kind eq "dff"} {
-              $iterm connect $scan_enable
+              $iterm connect $::scan_enable
             } else {
               $iterm connect $tie_net
             }
@@ -364,6 +356,15 @@ foreach centre $centres {
       }
     }
   }
+  return $insts
+}
+
+set scan_enable [port_net scan_en]
+set spare_insts {}
+set spare_file [open $::env(BUILD_DIR)/spares.txt w]
+set cluster 0
+foreach centre $centres {
+  lappend spare_insts {*}[spare_cluster $cluster {*}$centre]
   incr cluster
 }
 
@@ -386,32 +387,101 @@ proc cluster_spread {insts} {
     [lindex $xs $middle] [lindex $ys $middle]]
 }
 
-detailed_placement
-set max_spread [expr {$spare_max_spread * $dbu}]
-for {set round 0} {$round < 2} {incr round} {
-  set spread_clusters 0
-  for {set index 0} {$index < $cluster} {incr index} {
-    set insts [lsearch -all -inline -glob [lmap inst $spare_insts {$inst getName}] spare_c${index}_*]
-    set insts [lmap name $insts {$block findInst $name}]
-    lassign [cluster_spread $insts] spread x y
-    if {$spread <= $max_spread} {
+# Clusters spread over more than the limit are gathered and legalized again
+proc gather_clusters {} {
+  set block [ord::get_db_block]
+  set max_spread [expr {$::spare_max_spread * $::dbu}]
+  set names [lmap inst $::spare_insts {$inst getName}]
+  for {set round 0} {$round < 2} {incr round} {
+    set spread_clusters 0
+    for {set index 0} {$index < $::cluster} {incr index} {
+      set insts [lmap name [lsearch -all -inline -glob $names spare_c${index}_*] {$block findInst $name}]
+      lassign [cluster_spread $insts] spread x y
+      if {$spread <= $max_spread} {
+        continue
+      }
+      incr spread_clusters
+      puts [format "spares: cluster %d spread over %.0f um, gathered at (%.0f %.0f)" $index [expr {$spread / $::dbu}] \
+        [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+      foreach inst $insts {
+        $inst setLocation $x [expr {$y - $y % int(round($::row_height * $::dbu))}]
+      }
+    }
+    if {$spread_clusters == 0} {
+      return
+    }
+    if {$round == 1} {
+      error "spares: $spread_clusters clusters still spread over more than $::spare_max_spread um"
+    }
+    detailed_placement
+  }
+}
+
+# Centre of each cluster's legalized box, as the floorplan check takes it
+proc legalized_centres {} {
+  set block [ord::get_db_block]
+  set centres {}
+  for {set index 0} {$index < $::cluster} {incr index} {
+    set x_min inf
+    set y_min inf
+    set x_max -inf
+    set y_max -inf
+    foreach inst [$block getInsts] {
+      if {![string match spare_c${index}_* [$inst getName]]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x_min [expr {min($x_min, [$box xMin])}]
+      set y_min [expr {min($y_min, [$box yMin])}]
+      set x_max [expr {max($x_max, [$box xMax])}]
+      set y_max [expr {max($y_max, [$box yMax])}]
+    }
+    lappend centres [list [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]]
+  }
+  return $centres
+}
+
+# Functional registers where they now stand
+proc register_centres {} {
+  set centres {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || ![$master isSequential] || [string match *lgcp* [$master getName]]
+        || [string match sg13g2_dllrq* [$master getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
-    incr spread_clusters
-    puts [format "spares: cluster %d spread over %.0f um, gathered at (%.0f %.0f)" $index [expr {$spread / $dbu}] \
-      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    foreach inst $insts {
-      $inst setLocation $x [expr {$y - $y % int(round($row_height * $dbu))}]
-    }
+    lappend centres [list [spare_centre $inst] {}]
   }
-  if {$spread_clusters == 0} {
+  return $centres
+}
+
+detailed_placement
+gather_clusters
+
+# REACH ON THE LEGALIZED CLUSTERS
+# A cluster's legalized box can settle some 20 um from the register that it
+# was placed at, so the reach is measured again from the boxes, as the
+# floorplan check measures it, and a cluster goes to the farthest register
+# while any lies beyond the cover.
+while {1} {
+  set registers [register_centres]
+  lassign [farthest_register [legalized_centres]] worst distance
+  puts [format "spares: %d clusters legalized, the farthest register %.1f um from one" $cluster [expr {$distance / $dbu}]]
+  if {$distance <= $cover} {
     break
   }
-  if {$round == 1} {
-    error "spares: $spread_clusters clusters still spread over more than $spare_max_spread um"
+  if {$cluster >= $max_clusters} {
+    puts [format "spares: %d clusters, the share limit, leave a register %.1f um from the nearest" $cluster [expr {$distance / $dbu}]]
+    break
   }
+  lappend spare_insts {*}[spare_cluster $cluster {*}$worst]
+  incr cluster
   detailed_placement
+  gather_clusters
 }
+set share [expr {double($cluster * $cluster_cells) / $design_cells}]
+puts [format "spares: %d clusters of %d cells, %.2f%% of the %d cells at synthesis" $cluster $cluster_cells [expr {100 * $share}] $design_cells]
+
 foreach inst $spare_insts {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
