@@ -228,14 +228,14 @@ proc hilbert {points} {
   return [lmap item [lsort -integer -index 0 [hilbert_keys $points 1024]] {lindex $item 1}]
 }
 
-# Tiles of about 50 um follow each other along a Hilbert curve, and in each
-# tile the flops behind one clock gate follow each other, so that a chain
-# passes from one gate's branch to another's a few times a tile and not at
-# most hops. A hop between branches has no common clock path below the
-# gates, and the derates then ask hold buffers of it.
+# Tiles follow each other along a Hilbert curve, and in each tile the flops
+# behind one clock gate follow each other, so that a chain passes from one
+# gate's branch to another's a few times a tile and not at most hops. A hop
+# between branches has no common clock path below the gates, and the
+# derates then ask hold buffers of it.
 proc hilbert_by_gate {points} {
   set coarse {}
-  foreach item [hilbert_keys $points 64] {
+  foreach item [hilbert_keys $points $::scan_gate_grid] {
     dict set coarse [lindex $item 1] [lindex $item 0]
   }
   set keyed {}
