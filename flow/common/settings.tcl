@@ -35,12 +35,12 @@ set top_utilization 0.53
 set sram_gap 95.0                          ;# between SRAMs of a row, for crossings
 
 # Placement, the clock tree and repair add this share to the cell area that
-# the floorplan measures, so rows are sized for the target after them. The
-# top's final layout in demod-route-3 held 18.3% more than its floorplan.
-# The clock gates took the load-enable multiplexers out of the top's netlist
-# (9% less synthesized area), but its gated trees and hold buffers brought
-# the cells at global route back to 1.0's, 30% over the floorplan's.
-set lane_growth 0.06
+# the top's floorplan measures, so its rows are sized for the target after
+# them. The top's final layout in demod-route-3 held 18.3% more than its
+# floorplan. The clock gates took the load-enable multiplexers out of the
+# top's netlist (9% less synthesized area), but its gated trees and hold
+# buffers brought the cells at global route back to 1.0's, 30% over the
+# floorplan's.
 set top_growth 0.30
 
 # A channel of whole sites keeps every pair of lanes equally far apart

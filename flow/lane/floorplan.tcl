@@ -5,24 +5,16 @@ source flow/common/area.tcl
 
 # OUTLINE
 # A lane and its channel span one SRAM column with its gap, so the width
-# follows the memory, and whole rows take the cells at the lane's
-# utilization, scan flops included. The outline adds the row margins. The
+# follows the memory. The rows fill the outline that the lane's area goal
+# allows (140 rows), which is the lane's locked outline: the cells of every
+# release since 1.0 needed more rows than that at the lane's utilization. The
 # top places the lane on its block step, which keeps the lane's tracks and
 # reserved tracks on the top's.
 set sram [[ord::get_db] findMaster RM_IHPSG13_2P_512x32_c2_bm_bist]
 set sram_width [expr {double([$sram getWidth]) / $dbu}]
 set width [expr {ceil(($sram_width + $sram_gap - $lane_channel) / $site_width) * $site_width}]
 set core_width [expr {$width - 2 * $lane_row_margin_x}]
-set core_area [expr {$cell_area * (1.0 + $lane_growth) / $lane_utilization}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-
-# The outline goal caps the rows, and utilization then lands above its
-# target rather than the outline above its goal.
-set goal_height [expr {floor(($lane_area_goal / $width - 2 * $lane_row_margin_y) / $row_height) * $row_height}]
-if {$core_height > $goal_height} {
-  puts [format "outline: %.0f rows capped at %.0f by the area goal" [expr {$core_height / $row_height}] [expr {$goal_height / $row_height}]]
-  set core_height $goal_height
-}
+set core_height [expr {floor(($lane_area_goal / $width - 2 * $lane_row_margin_y) / $row_height) * $row_height}]
 set height [expr {$core_height + 2 * $lane_row_margin_y}]
 puts [format "outline: %.2f x %.2f um, %.0f um2, rows %.2f x %.2f um, utilization %.1f%%" $width $height \
   [expr {$width * $height}] $core_width $core_height [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
