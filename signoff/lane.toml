@@ -18,10 +18,12 @@ sdc = ["constraints/lane_shift.sdc"]
 # PORT BUDGETS
 # The crossbar hop of cycle 3 and the wire from the lane to the LLR stage are split between the top and the
 # lane. The top takes 6.0 ns of each for its mux and up to 2.5 mm of repeated wire, and the lane keeps the rest
-# for its port buffer and the register behind it.
+# for its port buffer and the register behind it. The crossbar data reaches the lane pins at least 0.15 ns after
+# the lane's mean clock arrival: the earliest at the fast corner was 0.271 ns on sign-off's extraction of release
+# 1.2 (make lane-inputs), and flat hold over the top and its lanes holds the rest.
 [[timing.port]]
 name = "in_*"
-input_ns = [0.0, 6.0]
+input_ns = [0.15, 6.0]
 
 [[timing.port]]
 name = "out_*"
