@@ -252,3 +252,56 @@ Minor notes of the same review:
   later release can show that its rebuilt start is this base.
 - The mean clock arrival given to chip integration moves with the
   insertion delay.
+
+Release 1.3: hold repair, area at its causes, and a signed-off release
+----------------------------------------------------------------------
+
+The plan for release 1.3 (hold repair with delay cells, the lane boundary,
+scan shift hold, the lane's logic and the spares' bounds) was given with
+the requirements and the released design to a reviewer who had no part in
+it. Ordinary operation, limits and mode changes were worked first, then the
+budgets, and the plan was fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - With the delay cells allowed, the hold repair takes the one cell with the most delay per area at the fast corner for a whole run, ``dlygate4sd3_1`` (0.258 ns, 16.33 um2) against ``buf_1`` (0.049 ns, 7.26 um2). A fix of one or two buffers then grows from 7.26 or 14.52 um2 to 16.33 um2, and the shift-path fixes are of that kind. The delay cell costs about 0.6 ns of setup at the slow corner, so endpoints with 0.5 to 1 ns of slack stay unfixed.
+     - serious
+     - The fix sizes per endpoint predict the saving first. The hold repair runs in two passes: the delay cell alone to the margin less 0.05 ns, then buffers alone to the full margin.
+     - The repair-pool split with the fix sizes, on release 1.2 and on 1.3 (runs/repair_pools.rst); hold cells by master at every stage, in the stage logs of ``demod-release-1.3``
+   * - D2
+     - The lane repaired hold on its crossbar inputs against a minimum input delay of 0.0 ns at the registers' mean arrival, though those inputs come from a register through a mux and up to 2 mm of wire. A delay cell on such an input would cost about 0.6 ns at the slow corner, against +0.449 ns of flat setup on the worst path into ``u_lane1``.
+     - serious
+     - The crossbar inputs' minimum input delay comes from the top's earliest measured arrival at the lane pins at the fast corner, less a stated margin (0.271 ns less 0.12 ns). Delay cells stay off the paths from a level's inputs to their first registers.
+     - ``make lane-inputs`` on release 1.2 and 1.3; ``make lane-boundary``, flat and through the views; flat hold over the top and its lanes, in ``demod-release-1.3``
+   * - D3
+     - Resizing treats delay cells and buffers as one family, so a delay cell turned back into ``buf_2`` after the last hold repair loses about 0.2 ns of hold at the fast corner, and a path repaired to 0.05 ns ends near -0.15 ns. The 1.2 hold buffers average 7.86 um2, so many were resized after their insertion.
+     - serious
+     - Every hold cell keeps its master once inserted (``dont_touch`` after each repair, the ECO's included), and every stage reports its hold cells by master.
+     - The hold-cell lines of every stage log; flat hold and sign-off hold at the fast corner, in ``demod-release-1.3``
+   * - D4
+     - The lane lacked 6,819 um2 for 58%. Under a fanout limit the fanout buffers can only become smaller, and the lane's hold pool is small, so the flow's pools alone give about 6,200 um2 at best.
+     - serious
+     - A bit-exact change of the RTL: three multipliers and a shared term for each conjugate product in ``lane_combine``, with the same integers as four. The lane keeps ``LANE_BITS`` of 14 and every function.
+     - ``make lane-combine-test`` against the products written out; the locked testbench, equivalence and the mutants in ``lane-release-1.3``; the floorplan check's utilization
+   * - D5
+     - A bound of 2.5% at the top is 691 cells, 24 clusters, and in release 1.2 24 clusters left a register at 404.3 um, while the one placement that reached every register on the legalized clusters took 25.
+     - serious
+     - The top's share bound is 1% to 3% of its cells at synthesis of the same build, and the place stage adds clusters while a register lies beyond the cover from the legalized clusters.
+     - The floorplan check's spare share and reach on the final layouts, in ``make signoff`` of release 1.3
+
+Minor notes of the same review:
+
+- The stitch runs before the clock tree and cannot order the chains by
+  branch latency, so it groups the flops of each clock gate in larger tiles
+  at the top, or the LLR chains are stitched again after the tree.
+- A route target of 125 tracks lay below all nine draws of release 1.2, and
+  hold cells do not carry channel A's through-traffic, so the release gives
+  the median and worst overflow over its draws and the pending row stays.

@@ -172,7 +172,7 @@ Stages
      - Longest path (ns)
    * - 1
      - ``lane_combine``
-     - ``conj(h) y`` and ``|h|^2`` of each antenna, two products summed in one tree
+     - ``conj(h) y`` of each antenna from three products and a shared term, and ``|h|^2`` from two squares
      - 5.76
    * - 2
      - ``lane_combine``

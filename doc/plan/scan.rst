@@ -99,6 +99,19 @@ The rest of the total is the hops from the ports to the chain ends, 67 mm
 at the top, because every chain starts and ends on the west edge and some
 of them cover the east end.
 
+From release 1.1 a tree holds several clock gates, and a step from one
+gate's flops to another's has no common clock path below the gates, so the
+derates ask hold cells of it. Within a tree the flops are therefore ordered
+in tiles along a Hilbert curve, and in each tile the flops of one gate
+follow each other. The LLR stage at the top interleaves the bits of its 15
+gated entries, so tiles of about 50 um held about one flop of each entry,
+and in release 1.2 the chains stepped between entries 1,049 times in 2,188
+entry flops. From release 1.3 the top's tiles are about 100 um (a grid of
+32 over the tree's extent), and the lane's stay about 50 um. The stitch
+runs before the clock tree, so it cannot order the steps by the branches'
+latencies, and lockup latches (29 to 31 um2 each) are kept for changes of
+tree, where they pay.
+
 Lockup latches
 ~~~~~~~~~~~~~~
 
