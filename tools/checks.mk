@@ -18,6 +18,9 @@ SCALE_SIM = $(SIMULATE) --timescale 1ns/1ps --seed 1 --threads 1 --build-threads
 # LANE COMBINING
 COMBINE_SIM = $(SIMULATE) --timescale 1ns/1ps --seed 1 --threads 1 --build-threads $(THREADS) --top tb_lane_combine
 
+# PILOT FETCH RESET
+FETCH_SIM = $(SIMULATE) -nospecify --timescale 1ns/1ps --seed 1 --threads 1 --build-threads $(THREADS) --top tb_fetch_reset
+
 # MUTANT PROBES
 # Every register starts at zero, so that a flop without its reset is found by
 # a check of the reset, not by the unknown that it would start with.
