@@ -326,7 +326,7 @@ lane-combine-test-bad:
 .PHONY: mutant-probes
 
 MUTANTS := $(OWN_CHECKS)/mutants
-MUTANT_NUMBERS ?= 16 24 31 90 94 95
+MUTANT_NUMBERS ?= 16 24 31 90 94 95 107
 MUTANT_APPLY ?= 1
 
 # RTL file, bench and plusarg, then the line that the run must print
@@ -342,6 +342,8 @@ MUTANT_94 := rtl/top/param_status.sv gating +test=gating
 MUTANT_94_CHECK := ^gating check core reset: FAIL
 MUTANT_95 := rtl/top/idle_ctl.sv gating +test=workload
 MUTANT_95_CHECK := ^gating check idle tail: FAIL
+MUTANT_107 := rtl/top/pilot_fetch.sv fetch
+MUTANT_107_CHECK := ^FAIL: 1 fetch control registers not zero after reset
 
 # bench file list, command and the line that ends a run that came through
 MUTANT_recip_FILES := tests/lane/recip.f
@@ -350,6 +352,9 @@ MUTANT_recip_END := (FAIL|PASS): [0-9]+
 MUTANT_scale_FILES := tests/lane/scale.f
 MUTANT_scale_SIM = $(SCALE_SIM)
 MUTANT_scale_END := (FAIL: [0-9]+ mismatches in|PASS:) [0-9]+ checks
+MUTANT_fetch_FILES := tests/pilot/fetch_reset.f
+MUTANT_fetch_SIM = $(FETCH_SIM)
+MUTANT_fetch_END := ^(PASS|FAIL):
 MUTANT_gating_FILES := tests/gating/files.f
 MUTANT_gating_SIM = $(MUTANT_GATING_SIM) $(GATING_MODELS)
 MUTANT_gating_END := ^gating [a-z_]+: (PASS|FAIL)$$

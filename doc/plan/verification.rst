@@ -331,7 +331,13 @@ test can see, under any input we could construct:
        for both patterns and still passes with the fault.
 
 The lane's own draw of release 1.2 left one fault alive, 31, which the
-port-level benches cannot reach either. The other six fail an own bench.
+port-level benches cannot reach either. The draw of release 1.3, on the
+lane with three-multiplier products, left 31 and 7 alive. Fault 7 inverts
+bit 1 of ``value`` in ``value + ROUND_BIAS`` of ``round_saturate`` in
+``lane_demap``. The sum is shifted right by four bits, and adding the bias
+of 8 carries into bit 4 from bit 3 alone, so bits 0 to 2 of ``value`` never
+reach the rounded LLR. The fault is equivalent to the design, and no bench
+can fail on it, at the ports or inside. The other six fail an own bench.
 ``make mutant-probes`` applies each with
 its script in ``tests/mutants`` to a copy of one RTL file under
 ``build/own_checks/mutants``, runs the bench on the copy and passes only
@@ -376,6 +382,12 @@ must fail.
    * - 95: ``active`` of ``idle_ctl`` stuck at 1
      - ``tb_gating``, idle tail, ``workload``
      - The gate never closes. Gate state fails too.
+   * - 107: ``pair`` of ``pilot_fetch`` is never reset
+     - ``tb_fetch_reset``, the fetch's control registers after reset
+     - Drawn by the top's release run of 1.3. The schedule loads ``pair``
+       at every symbol start before its first read, so no port sees it.
+       The bench starts every register unknown and checks the fetch's
+       control registers after reset.
 
 Faults 24, 90, 94 and 95 change when the core clock runs, which the
 testbench does not see at the ports, so only ``tb_gating`` finds them. Its
