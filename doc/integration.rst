@@ -9,15 +9,15 @@ sixteen 512x32 two-port SRAMs stand in four rows, and four hardened
 equalizer lanes (``eq_lane``, instances ``u_lane0`` to ``u_lane3``) stand in
 a row between them. The rest is standard cells.
 
-The figures below come from release 1.2 (commit f23440e), whose runs are
-``demod-release-1.2`` for the top and ``lane-release-1.2`` for the lane,
-unless a table names another. Both levels pass their whole sign-off, flat
-timing passes and the rules report is clean, but the floorplan check
-misses the utilization of both levels and the spare reach of one register
-(README, "Closed and open"), so release 1.1
-(commit a92b85e) stays the last signed-off release. Release 1.2 adds spare
-cells inside both levels (see "Spare cells") and changes nothing at the
-ports.
+The figures below come from release 1.3 (commit 74bed7e), whose runs
+are ``demod-release-1.3`` for the top and ``lane-release-1.3`` for the
+lane, unless a table names another. Both levels pass their whole sign-off,
+and flat timing, the rules report and the floorplan check pass. Release
+1.3 changes nothing at the ports. Inside, the lane's crossbar inputs are
+budgeted from 0.15 ns after the lane's mean clock arrival. The top delivers
+the earliest of them at 0.087 ns, below that budget, and flat hold into the
+lanes still passes at +0.166 ns (signoff/pending, ``lane_input_budget``).
+Both levels hold clusters of spare cells (see "Spare cells").
 
 Placement
 ---------
@@ -97,13 +97,13 @@ lane.
 =====================  =======  ===============  ===============  ================
 Level                  Share    VDD              VSS              Run
 =====================  =======  ===============  ===============  ================
-top                    1.5%     0.38% (4.57 mV)  0.38% (4.54 mV)  ``demod-release-1.2``
-lane                   1.0%     0.11% (1.32 mV)  0.10% (1.20 mV)  ``lane-release-1.2``
-top and lane together  2.5%     0.49%            0.48%
+top                    1.5%     0.38% (4.53 mV)  0.37% (4.50 mV)  ``demod-release-1.3``
+lane                   1.0%     0.11% (1.35 mV)  0.10% (1.20 mV)  ``lane-release-1.3``
+top and lane together  2.5%     0.49%            0.47%
 =====================  =======  ===============  ===============  ================
 
-The block takes 0.49% of the 2.5% on ``VDD`` and 0.48% on ``VSS``, which
-leaves 2.01% and 2.02% to the chip's grid up to the TopMetal1 straps. The
+The block takes 0.49% of the 2.5% on ``VDD`` and 0.47% on ``VSS``, which
+leaves 2.01% and 2.03% to the chip's grid up to the TopMetal1 straps. The
 top's worst drop on both rails lies at the lanes, in the middle of the
 lane row (y about 1,080 um), where at 1.0 it lay at the west edge. The
 lane's abstract now gives its supply pins as whole Metal5 straps (11 of
@@ -127,13 +127,13 @@ activity of the testbench's workload run gives these figures
      - One lane
      - Run
    * - burst (16 symbols in 41.8 us, full rate)
-     - 167.7 mW
-     - 11.54 mW
-     - ``demod-release-1.2``
+     - 162.7 mW
+     - 11.44 mW
+     - ``demod-release-1.3``
    * - idle (``clk`` and ``hclk`` running, no traffic, every LLR delivered)
-     - 1.623 mW
+     - 1.279 mW
      - 0.003 mW
-     - ``demod-idle-1.2``
+     - ``demod-idle-1.3``
 
 The block demodulates a subframe in one burst and is idle for the rest of
 the frame, so its average draw is close to the idle figure. In idle the
@@ -170,7 +170,7 @@ Layers kept for the chip
   SRAMs included. Track ``n`` lies at 0.210 + 0.420 ``n`` um above the
   block's south edge and is reserved where ``n`` is a multiple of 4, which
   makes 1,197 of the top's 4,788 tracks. The rules report passes on them at
-  both levels (``demod-release-1.2``, ``lane-release-1.2``). Each Metal5 shape keeps
+  both levels (``demod-release-1.3``, ``lane-release-1.3``). Each Metal5 shape keeps
   half a wire width plus the layer's spacing for its width from the centre
   of a reserved track, and the 0.90 um Metal5 straps sit midway between two
   of them.
@@ -192,11 +192,12 @@ both      ``shift``  40 ns (25 MHz)      as in ``func``          scan shift
 
 The chip balances its ``clk`` tree against both neighbors. The block's own
 tree, measured flat over the top and its four lanes on sign-off's
-extraction, is given below in ns from the ``clk`` pin. It covers 10,835
-registers on ``clk``, 3,748 of them in the lanes, always-on and gated
-alike, with the 110 spare flops and 55 spare clock gates of the ``clk``
+extraction, is given below in ns from the ``clk`` pin. It covers 10,832
+registers on ``clk``, 3,740 of them in the lanes, always-on and gated
+alike, with the 108 spare flops and 54 spare clock gates of the ``clk``
 clusters among them. The specification allows 5.1 ns of insertion delay
-and 0.7 ns of skew, and release 1.2 holds the insertion delay to 4.85 ns.
+and 0.7 ns of skew, and the releases since 1.2 hold the insertion delay to
+4.85 ns.
 The idle gate stands beside the ``clk`` pin on the pin's own net, at the
 root of the core's tree, and the always-on registers are balanced to the
 same latency as the rest.
@@ -205,27 +206,27 @@ same latency as the rest.
 Corner                  Insertion  Earliest  Mean   Skew   SRAM clock pins ahead of the
                         (latest)                           bank registers
 ======================  =========  ========  =====  =====  ==============================
-slow (1.08 V, 125 C)    4.026      3.558     3.798  0.467  1.665 (1.619 to 1.741 by pin)
-fast (1.32 V, -40 C)    1.936      1.668     1.772  0.269  0.841 (0.811 to 0.860 by pin)
+slow (1.08 V, 125 C)    4.044      3.390     3.790  0.655  1.569 (1.437 to 1.665 by pin)
+fast (1.32 V, -40 C)    1.864      1.457     1.707  0.407  0.646 (0.583 to 0.704 by pin)
 ======================  =========  ========  =====  =====  ==============================
 
 The port budgets refer to the register nearest the mean clock arrival at
 the top's registers (``at_mean_arrival`` in the constraints), and the
-hand-off constraints name such a register. In release 1.2 sign-off finds
-``u_bank_array.h_wdata_q[2][14]`` at the slow corner and
-``u_llr_out.g_entry[12].stored[56]`` at the fast corner, and the hand-off
+hand-off constraints name such a register. In release 1.3 sign-off finds
+``u_write_path.d_waddr[59]`` at the slow corner,
+``u_llr_out.g_entry[13].stored[75]`` at the typical corner and
+``u_pilot_unit.u_noise.sigma2[16]`` at the fast corner, and the hand-off
 constraints, written in a session of their own, name
-``u_bank_array.h_wdata_q[6][16]``. Sign-off's timing, read without
-derates, puts the mean arrival 3.542 ns after the ``clk`` pin at the slow
-corner, 2.354 ns at the typical corner and 1.669 ns at the fast corner
-(3.875 and 1.794 ns at the slow and fast corners in the first 1.2 build,
-4.439 and 2.068 ns at 1.1). For ``hclk`` it is 0.828, 0.527 and 0.358 ns
-(0.794 and 0.348 ns at the slow and fast corners in the first 1.2 build,
-0.512 and 0.222 ns at 1.1). The chip's tree must
+``u_llr_out.g_entry[7].stored[87]`` on ``clk`` and
+``u_ahb_regs.u_handshake.held_mod[4]`` on ``hclk``.
+Sign-off's clock arrival figures put the mean arrival 3.512 ns after the
+``clk`` pin at the slow corner, 2.268 ns at the typical corner and 1.570 ns
+at the fast corner (3.542, 2.354 and 1.669 ns at 1.2). For ``hclk`` they
+give 0.466, 0.307 and 0.219 ns. The chip's tree must
 deliver ``clk`` to the neighbors' registers balanced to that point.
 
 The SRAM clock pins run about 1.6 ns ahead of the bank registers at the
-slow corner, a scheduled lead that measures 1.665 ns flat. It is built and
+slow corner, a scheduled lead that measures 1.569 ns flat on the mean. It is built and
 checked inside the block and needs nothing from the chip.
 
 ``hclk`` and ``clk`` are asynchronous. The crossings between them lie
@@ -288,9 +289,9 @@ the metal and via layers alone. Each cluster has 28 cells: two scan flops
 two XOR2, four inverters, two ``sg13g2_buf_2``, two ``sg13g2_dlygate4sd3_1``
 for hold, two ``sg13g2_antennanp`` diodes, one clock gate
 (``sg13g2_slgcp_1``) and the cluster's own ``sg13g2_tielo``. Each lane
-holds 8 clusters and the top 24, so that every register lies within 250 um
-of a cluster in a lane and within 400 um at the top, but for one top
-register at 404.3 um. The cells are named
+holds 7 clusters and the top 27, so that every register lies within 250 um
+of a cluster in a lane (210.9 um at most) and within 400 um at the top
+(372.1 um at most). The cells are named
 ``spare_c<cluster>_<cell>_<n>`` (for example ``spare_c3_nand2_1``), and
 doc/spares/lane.csv and doc/spares/demod.csv list each with its place, its
 tie cell and the clock and reset nets of its flops and gate.
@@ -396,8 +397,10 @@ Not run
 
 - The top's DRC in its sign-off runs the kit's main rules (590 rules).
   The kit's extra rules ran in a run of their own on the 1.1 layout
-  (``demod-drc-1.1``, passed) and on the 1.2 layout (``demod-drc-1.2``,
-  passed, with no marker in any deck's raw report; runs/release_1_2.rst).
+  (``demod-drc-1.1``, passed), on the 1.2 layout (``demod-drc-1.2``,
+  passed, with no marker in any deck's raw report; runs/release_1_2.rst)
+  and on the 1.3 layout (``demod-drc-1.3``, passed, with no marker in any deck's raw report;
+  runs/release_1_3.rst).
   The lane's DRC runs both decks.
   Density was checked at neither level.
 - The top's DRC and LVS take the lanes and SRAMs as black boxes. The lanes
@@ -410,8 +413,9 @@ Not run
 - Equivalence and the comparison with the RTL ran with ``scan_en`` and
   ``test_mode`` low and do not compare ``scan_out``. At release 1.1, 40 of
   the top's 27,525 compare points and 251 of the lane's 2,800 rested on
-  20,000 random cycles instead of a proof; this was not counted again for
-  1.2.
+  20,000 random cycles instead of a proof. At release 1.3 the lane's count
+  is 252 of 2,800, among them bits of ``u_combine.denominator``, and
+  the top's was not counted again.
 - The clock crossing check is structural and did not search the ``shift``
   mode.
 - Scan was checked for shifting only. Capture and fault coverage were not

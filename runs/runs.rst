@@ -881,3 +881,83 @@ excluded) and the utilization of the rows left for cells.
      - 0; DRC passed, and the raw reports of every deck hold no marker
      - not run
      - release_1_2.rst
+   * - ``draw-1.3a``
+     - both
+     - final stage, development build with the two-pass hold repair, the lane's input budget, the 100 um scan tiles, the spares on legalized clusters and the three-multiplier lane, on Liberty 0.1.4 and a lane of 139 rows
+     - +0.814 (flow, top)
+     - 0
+     - +0.073 (flow, top)
+     - 255
+     - 0
+     - lane 226,473 um2 (58.2% of 139 rows), top 835,303 um2, 51.8% (floorplan check)
+     - release_1_3.rst
+   * - ``draw-1.3b``
+     - both
+     - final stage, as ``draw-1.3a`` on Liberty 0.1.3
+     - +0.816 (flow, top)
+     - 0
+     - +0.078 (flow, top)
+     - 651
+     - 0
+     - lane 226,834 um2 (58.3% of 139 rows), top 808,212 um2, 50.1% (floorplan check)
+     - release_1_3.rst
+   * - ``lane-release-1.3``
+     - lane
+     - ``make signoff`` from a clean checkout of 74bed7e: the lane's whole sign-off, SIGNOFF PASS
+     - +0.554
+     - 0
+     - +0.114
+     - not measured
+     - 0
+     - 226,952 um2, 57.9% (floorplan check)
+     - release_1_3.rst
+   * - ``demod-release-1.3``
+     - demod
+     - the same run: the top's whole sign-off, SIGNOFF PASS; flat timing over the top and lanes; rules report and floorplan check clean at both levels
+     - +0.587 (flat +0.467)
+     - 0
+     - +0.101 (flat +0.096)
+     - 196
+     - 0
+     - 817,271 um2, 50.7% (floorplan check)
+     - release_1_3.rst
+   * - ``lane-release-bars-1.3``
+     - lane
+     - ``signoff run signoff/lane.toml --release`` on the lane of ``demod-release-1.3``: SIGNOFF PASS
+     - +0.554
+     - 0
+     - +0.114
+     - not measured
+     - 0
+     - 226,952 um2, 57.9%
+     - release_1_3.rst
+   * - ``demod-release-bars-1.3``
+     - demod
+     - ``signoff run signoff/demod.toml --release`` on the layout of ``demod-release-1.3``: SIGNOFF PASS
+     - +0.587
+     - 0
+     - +0.101
+     - 196
+     - 0
+     - 817,271 um2, 50.7%
+     - release_1_3.rst
+   * - ``demod-idle-1.3``
+     - both
+     - ``make signoff-idle`` on the layouts of ``demod-release-1.3``: lane SIGNOFF PASS, top SIGNOFF PASS
+     - as the release
+     - as the release
+     - as the release
+     - not measured
+     - 0
+     - idle power: top 1.279 mW, lane 0.003 mW
+     - release_1_3.rst
+   * - ``demod-drc-1.3``
+     - demod
+     - the top's whole DRC with the kit's extra rules on the layout of ``demod-release-1.3``
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0; DRC passed, and the raw reports of every deck hold no marker
+     - not run
+     - release_1_3.rst

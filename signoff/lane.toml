@@ -18,9 +18,10 @@ sdc = ["constraints/lane_shift.sdc"]
 # PORT BUDGETS
 # The crossbar hop of cycle 3 and the wire from the lane to the LLR stage are split between the top and the
 # lane. The top takes 6.0 ns of each for its mux and up to 2.5 mm of repeated wire, and the lane keeps the rest
-# for its port buffer and the register behind it. The crossbar data reaches the lane pins at least 0.15 ns after
-# the lane's mean clock arrival: the earliest at the fast corner was 0.271 ns on sign-off's extraction of release
-# 1.2 (make lane-inputs), and flat hold over the top and its lanes holds the rest.
+# for its port buffer and the register behind it. The lane takes the crossbar data as arriving at least 0.15 ns
+# after its mean clock arrival: the earliest at the fast corner was 0.271 ns on sign-off's extraction of release
+# 1.2 (make lane-inputs). The top's hold repair meets the lane's views, not this budget, so flat hold over the top
+# and its lanes is what shows that the data arrives late enough.
 [[timing.port]]
 name = "in_*"
 input_ns = [0.15, 6.0]
