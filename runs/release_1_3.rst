@@ -137,8 +137,9 @@ in both modes. The lane's hold repair then added 2 cells where it had added
 358.
 
 The lane-boundary report before and after, on the flow's own extraction
-of both releases (``FLAT_PARASITICS=flow``, since sign-off's extraction of
-1.2 was not at hand for the rebuilt release), and on sign-off's for 1.3:
+of both releases (``FLAT_PARASITICS=flow``) and on sign-off's. For 1.2 the
+sign-off's extraction of the release was at hand but its lane views were
+not, so only the flat sessions ran there:
 
 .. list-table:: Worst slack across the lane pins (ns), flat and through the views
    :header-rows: 1
@@ -146,22 +147,27 @@ of both releases (``FLAT_PARASITICS=flow``, since sign-off's extraction of
    * - Path
      - 1.2, flow
      - 1.3, flow
+     - 1.2, sign-off
      - 1.3, sign-off
    * - setup into the lanes, slow corner
      - +0.959, +0.972
      - +0.906, +0.938
+     - +0.627, not run
      - +0.583, +0.586
    * - setup out of the lanes, slow corner
      - +1.466, +1.327
      - +1.247, +1.081
+     - +1.106, not run
      - +0.467, +0.398
    * - hold into the lanes, fast corner
      - +0.233, +0.196
      - +0.178, +0.177
+     - +0.282, not run
      - +0.166, +0.113
    * - hold out of the lanes, fast corner
      - +0.384, +0.383
      - +0.361, +0.371
+     - +0.310, not run
      - +0.294, +0.294
 
 The worst setup into the lanes is the crossbar select ``xbar_sel`` into
