@@ -11,39 +11,8 @@ set dbu [$block getDbUnitsPerMicron]
 # TIE TREES
 # Buffers and inverters behind a tie cell carry its constant, so they count
 # with the ties.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-set tie_tree {}
-set queue {}
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
-    lappend queue $inst
-  }
-}
-while {[llength $queue] > 0} {
-  set inst [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  dict set tie_tree [$inst getName] 1
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      set next [$load getInst]
-      if {[$load isInputSignal] && [string match {sg13g2_[bi][un][fv]_*} [[$next getMaster] getName]] \
-        && ![dict exists $tie_tree [$next getName]]} {
-        lappend queue $next
-      }
-    }
-  }
-}
+source scripts/tie_tree.tcl
+set tie_tree [tie_tree_names $block]
 
 # KINDS
 # Clock tree cells are the tree builder's buffers and the flow's SRAM and

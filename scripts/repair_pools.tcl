@@ -105,28 +105,8 @@ proc bus_of {name} {
 # TIE TREES
 # Buffers and inverters behind a tie cell carry its constant, so they count
 # with the ties.
-set tie_tree {}
-set queue {}
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
-    lappend queue $inst
-  }
-}
-while {[llength $queue] > 0} {
-  set queue [lassign $queue inst]
-  dict set tie_tree [$inst getName] 1
-  set output [output_of $inst]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-    continue
-  }
-  foreach load [[$output getNet] getITerms] {
-    set next [$load getInst]
-    if {[$load isInputSignal] && [string match {sg13g2_[bi][un][fv]_*} [[$next getMaster] getName]] \
-      && ![dict exists $tie_tree [$next getName]]} {
-      lappend queue $next
-    }
-  }
-}
+source scripts/tie_tree.tcl
+set tie_tree [tie_tree_names $block]
 
 # CAUSES
 # Each repair names its cells after the step that made them, with a number

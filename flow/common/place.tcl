@@ -8,7 +8,7 @@ source flow/common/tie_share.tcl
 set scan_domains [dict get {eq_lane {clk {0 7}} nutria_demod {clk {0 13} hclk {14 15}}} $::env(TOP)]
 # The top's LLR stage interleaves the bits of its 15 gated entries, so that
 # tiles of 50 um held about one flop of each entry and every other step of
-# a chain changed branch (1,049 steps and 2,247 hold cells in release 1.2).
+# a chain changed branch (1,049 steps and 1,122 hold cells in release 1.2).
 # Tiles of about 100 um there give each entry a few flops in a row.
 set scan_gate_grid [dict get {eq_lane 64 nutria_demod 32} $::env(TOP)]
 source flow/scan_stitch.tcl

@@ -419,23 +419,21 @@ proc gather_clusters {} {
 
 # Centre of each cluster's legalized box, as the floorplan check takes it
 proc legalized_centres {} {
-  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst $::spare_insts {
+    regexp {^spare_c([0-9]+)_} [$inst getName] -> index
+    set box [$inst getBBox]
+    if {[dict exists $boxes $index]} {
+      lassign [dict get $boxes $index] x_min y_min x_max y_max
+    } else {
+      lassign {inf inf -inf -inf} x_min y_min x_max y_max
+    }
+    dict set boxes $index [list [expr {min($x_min, [$box xMin])}] [expr {min($y_min, [$box yMin])}] \
+      [expr {max($x_max, [$box xMax])}] [expr {max($y_max, [$box yMax])}]]
+  }
   set centres {}
   for {set index 0} {$index < $::cluster} {incr index} {
-    set x_min inf
-    set y_min inf
-    set x_max -inf
-    set y_max -inf
-    foreach inst [$block getInsts] {
-      if {![string match spare_c${index}_* [$inst getName]]} {
-        continue
-      }
-      set box [$inst getBBox]
-      set x_min [expr {min($x_min, [$box xMin])}]
-      set y_min [expr {min($y_min, [$box yMin])}]
-      set x_max [expr {max($x_max, [$box xMax])}]
-      set y_max [expr {max($y_max, [$box yMax])}]
-    }
+    lassign [dict get $boxes $index] x_min y_min x_max y_max
     lappend centres [list [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]]
   }
   return $centres

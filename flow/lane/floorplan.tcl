@@ -6,10 +6,10 @@ source flow/common/area.tcl
 # OUTLINE
 # A lane and its channel span one SRAM column with its gap, so the width
 # follows the memory. The rows fill the outline that the lane's area goal
-# allows (140 rows), which is the lane's locked outline: the cells of every
-# release since 1.0 needed more rows than that at the lane's utilization. The
-# top places the lane on its block step, which keeps the lane's tracks and
-# reserved tracks on the top's.
+# allows (140 rows), the lane's locked outline, so that a smaller netlist
+# lowers the lane's utilization rather than its outline. The top places the
+# lane on its block step, which keeps the lane's tracks and reserved tracks
+# on the top's.
 set sram [[ord::get_db] findMaster RM_IHPSG13_2P_512x32_c2_bm_bist]
 set sram_width [expr {double([$sram getWidth]) / $dbu}]
 set width [expr {ceil(($sram_width + $sram_gap - $lane_channel) / $site_width) * $site_width}]
