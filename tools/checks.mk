@@ -21,6 +21,12 @@ COMBINE_SIM = $(SIMULATE) --timescale 1ns/1ps --seed 1 --threads 1 --build-threa
 # PILOT FETCH RESET
 FETCH_SIM = $(SIMULATE) -nospecify --timescale 1ns/1ps --seed 1 --threads 1 --build-threads $(THREADS) --top tb_fetch_reset
 
+# CONTROL UNIT
+CONTROL_SIM = $(SIMULATE) -nospecify --timescale 1ns/1ps --seed 1 --threads 1 --build-threads $(THREADS) --top tb_control
+
+# TOP-LEVEL TESTBENCH OUTSIDE SIGN-OFF
+BENCH_SIM = $(SIMULATE) -nospecify --timescale 1ns/1ps --seed 1 --threads 1 --build-threads $(THREADS) --top nutria_demod_tb
+
 # MUTANT PROBES
 # Every register starts at zero, so that a flop without its reset is found by
 # a check of the reset, not by the unknown that it would start with.
