@@ -362,13 +362,20 @@ copy, ``PENDING`` rises and the core takes the held copy into its queue of
 two sets when a place is free. The staged registers may be rewritten at once.
 A commit while ``PENDING`` is high is ignored and sets ``COMMIT_LOST``.
 
-The core takes sets in commit order. At each symbol start it looks at the
-oldest queued set. A set lies behind the symbol when its subframe number is
-behind (modulo 256, by 1 to 128) or equal with ``LAST`` below the symbol
-number. Sets behind are removed. The oldest remaining set covers the symbol
-when its subframe number is equal and ``FIRST`` is at most the symbol
-number. Then it is bound to the symbol. Otherwise beat 0 of the symbol waits
-in the input and ``SET_WAIT`` is set, until a covering set arrives. A set stays queued until
+The core takes sets in commit order into its queue of two. A set lies
+behind a symbol when its subframe number is behind the symbol's (modulo
+256, by 1 to 128), or equal with ``LAST`` below the symbol number. It covers
+the symbol when its subframe number is equal and the symbol number lies
+from ``FIRST`` to ``LAST``. A set that neither lies behind nor covers is
+ahead of the symbol.
+
+While beat 0 of a symbol is at the head of the input, every queued set
+that lies behind the symbol is removed, whether it is the older or the
+newer one, and ``QUEUED`` counts only the sets that remain. Of the
+remaining sets the older one that covers the symbol is bound to it. A set
+ahead stays queued and does not stop a newer covering set from being bound.
+When no queued set covers the symbol, beat 0 waits in the input and
+``SET_WAIT`` is set, until a covering set is taken. A set stays queued until
 it lies behind a symbol start, so one set serves every symbol of its range.
 
 The bound set follows its symbol through every unit. A set committed while
@@ -383,6 +390,11 @@ alone.
 
 Requests that meet
 ------------------
+Because the queue holds two sets, a symbol that finds both queued sets
+ahead of it cannot take a covering set, and its beat 0 waits until a core
+reset. Software must therefore never have two sets queued that both lie
+ahead of the next symbol.
+
 
 .. list-table::
    :header-rows: 1

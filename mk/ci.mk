@@ -7,7 +7,7 @@ CI := $(BUILD)/ci
 comma := ,
 CI_PARTS := ci-signoff-demod lane-place ci-signoff-lane lane-check-placed lane-check-placed-bad \
   lane-check-floorplan lane-check-floorplan-bad lane-equivalence lane-equivalence-broken \
-  ci-early-lane demod-synth ci-early-demod lane-combine-test lane-combine-test-bad
+  ci-early-lane demod-synth ci-early-demod lane-combine-test lane-combine-test-bad control-test binding-test
 CI_RESULTS := $(CI_PARTS:%=$(CI)/%.result)
 CI_TOOLS = $(firstword $(SYNTHESIS)) $(firstword $(PNR)) $(firstword $(SIMULATE)) $(firstword $(EQUIVALENCE)) \
   signoff

@@ -321,6 +321,30 @@ lane-combine-test-bad:
 # Each survivor of the sign-off's mutant draw is applied by its script in
 # tests/mutants to a copy of one RTL file, and an own bench must fail on the
 # copy with the check given. The copies stand in copied file lists, so rtl/
+# CONTROL UNIT
+# The control bench drives fft_in, param_ctl, ahb_regs and reset_sync alone.
+# Each failed check prints an ERROR line, and the run ends with one verdict.
+.PHONY: control-test
+CONTROL := $(OWN_CHECKS)/control
+
+control-test:
+	@mkdir -p $(CONTROL)
+	$(CONTROL_SIM) -f tests/control/files.f > $(CONTROL)/run.log 2>&1; status=$$?; \
+	  grep -E '^(ERROR|CONTROL BENCH (PASS|FAIL))' $(CONTROL)/run.log || tail -20 $(CONTROL)/run.log; \
+	  test $$status -eq 0 && grep -q '^CONTROL BENCH PASS$$' $(CONTROL)/run.log
+
+# BINDING ORDER
+# Sign-off's bench takes at most 12 runs, so this case of the top-level
+# testbench runs here, with the kit's models as in the idle gate check.
+.PHONY: binding-test
+BINDING := $(OWN_CHECKS)/binding
+
+binding-test:
+	@mkdir -p $(BINDING)
+	$(BENCH_SIM) -f rtl/files.f tb/nutria_demod_tb.sv $(GATING_MODELS) +test=binding_order > $(BINDING)/run.log 2>&1; status=$$?; \
+	  grep -E '^(bench: binding_order|BENCH (PASS|FAIL))' $(BINDING)/run.log || tail -20 $(BINDING)/run.log; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS$$' $(BINDING)/run.log
+
 # is never touched. MUTANT_APPLY=0 leaves the copies as they are, and every
 # probe must then fail.
 .PHONY: mutant-probes

@@ -229,18 +229,21 @@ class Demodulator:
             return True
         return distance == 0 and params.last < number
 
+    def _covers(self, params, subframe, number):
+        return params.subframe == subframe and params.first <= number
+
     def _bind(self, subframe, number):
-        removed = 0
-        while self.sets and self._behind(self.sets[0], subframe, number):
-            self.sets.pop(0)
-            removed += 1
-        if self.sets:
-            head = self.sets[0]
-            if head.subframe == subframe and head.first <= number:
-                # a covering set that was still held outside the queue arrives late
-                if removed >= QUEUE_PLACES:
-                    self.status |= STATUS_SET_WAIT
-                return head
+        """Removes the queued sets behind the symbol and returns the set bound to it, or None."""
+        place = 0
+        while place < min(len(self.sets), QUEUE_PLACES):
+            if self._behind(self.sets[place], subframe, number):
+                # the held copy moves up into the freed place
+                self.sets.pop(place)
+            else:
+                place += 1
+        for params in self.sets[:QUEUE_PLACES]:
+            if self._covers(params, subframe, number):
+                return params
         return None
 
     def _error(self):
@@ -256,9 +259,13 @@ class Demodulator:
             number = 0
         else:
             number = (self.symbol_number + 1) % 256
+        # SET_WAIT also when the covering set is the held copy, which is taken after the removal
+        if not any(self._covers(params, self.subframe, number)
+                   and not self._behind(params, self.subframe, number)
+                   for params in self.sets[:QUEUE_PLACES]):
+            self.status |= STATUS_SET_WAIT
         params = self._bind(self.subframe, number)
         if params is None:
-            self.status |= STATUS_SET_WAIT
             self.waiting = (sof, number, words)
             return
         self._begin(sof, number, params, words)

@@ -1007,6 +1007,91 @@ def case_gating_sets(case):
     case.read_status()
 
 
+def case_binding_order(case):
+    rng = case.rng
+    zone = random_zone(rng)
+    channel = Channel(rng)
+
+    def make(subframe, first, last, parity=0):
+        return dm.ParamSet(subframe=subframe, first=first, last=last, parity=parity,
+                           mods=random_mods(rng), **zone)
+
+    # the older set is removed and the newer one lies ahead, so symbol 2 waits for a third set
+    older = make(0, 0, 1)
+    newer = make(0, 3, 4, 1)
+    late = make(0, 2, 2)
+    case.commit(older)
+    case.commit(newer)
+    case.read_status(set_wait=True)
+    for number in range(2):
+        case.send(case.symbol(older, number, channel), sof=number == 0)
+    waiting = case.send(case.symbol(late, 2, channel))
+    case.op(OP_WAIT_SEGMENTS, waiting)
+    case.wait_clk(60)
+    case.op(OP_EXPECT_STALL, 80, 2)
+    case.read_status(set_wait=True)
+    case.commit(late)
+    case.read_status(set_wait=True)
+    for number in range(3, 5):
+        case.send(case.symbol(newer, number, channel))
+    case.drain()
+    case.read_status(set_wait=True)
+    case.clear_status(dm.STATUS_SET_WAIT)
+    case.read_status(set_wait=True)
+
+    # an older set ahead of symbol 0 lets the newer covering set be bound at once
+    case.core_reset()
+    ahead = make(0, 2, 3)
+    covering = make(0, 0, 3)
+    case.commit(ahead)
+    case.commit(covering)
+    case.read_status(set_wait=True)
+    start = case.segments
+    for number in range(4):
+        params = covering if number < 2 else ahead
+        case.send(case.symbol(params, number, channel), sof=number == 0)
+    case.op(OP_CHECK_RATE, start, case.segments - 1)
+    case.drain()
+    case.read_status(set_wait=True)
+
+    # 129 subframes behind the next subframe reads as ahead, so the set stays queued
+    case.core_reset()
+    far = make(-129 % 256, 0, 3)
+    covering = make(0, 0, 1)
+    case.commit(far)
+    case.commit(covering)
+    case.read_status(set_wait=True)
+    start = case.segments
+    for number in range(2):
+        case.send(case.symbol(covering, number, channel), sof=number == 0)
+    case.op(OP_CHECK_RATE, start, case.segments - 1)
+    case.drain()
+    case.read_status(set_wait=True)
+
+    # a newer set behind the symbol is removed while the older one covers it, which makes room
+    case.core_reset()
+    later = make(0, 2, 5)
+    earlier = make(0, 0, 1)
+    case.commit(later)
+    case.commit(earlier)
+    case.read_status(set_wait=True)
+    for number in range(3):
+        params = earlier if number < 2 else later
+        case.send(case.symbol(params, number, channel), sof=number == 0)
+    case.sync()
+    case.read_status(set_wait=True)
+    following = make(1, 0, 0, 1)
+    case.commit(following)
+    case.read_status(set_wait=True)
+    start = case.segments
+    for number in range(3, 6):
+        case.send(case.symbol(later, number, channel))
+    case.send(case.symbol(following, 0, channel), sof=True)
+    case.op(OP_CHECK_RATE, start, case.segments - 1)
+    case.drain()
+    case.read_status(set_wait=True)
+
+
 CASES = {
     "workload": case_workload,
     "modulation": case_modulation,
@@ -1021,6 +1106,7 @@ CASES = {
     "registers": case_registers,
     "gating": case_gating,
     "gating_sets": case_gating_sets,
+    "binding_order": case_binding_order,
 }
 
 

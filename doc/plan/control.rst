@@ -44,11 +44,19 @@ first case also whether the previous pilots can be used. The results are
 registered with the entry. When beat 0 reaches the head, its ``fft_sof``
 picks the case, and the decision is a few gates on registered flags:
 
+- every entry that is behind is removed, the first, the second or both, in
+  one cycle;
 - the first entry is bound when it is not behind and covers;
-- when it is behind it is removed, and the second entry is bound in the same
-  cycle if it is not behind and covers;
-- when both are behind, both are removed and the beat waits;
+- otherwise the second entry is bound in the same cycle when it is not
+  behind and covers, whether the first was removed or is ahead and stays;
 - otherwise the beat waits and ``SET_WAIT`` is raised.
+
+So after a start no entry behind the symbol is left in the queue, where it
+would hold a place until the entry before it goes, and ``QUEUED`` counts
+only sets that are still usable. A first entry ahead of the symbol stays
+and is looked at again at the next start. When both entries are ahead, the
+set that the symbol needs cannot be taken, and the beat waits until a core
+reset, as the interface states.
 
 The bound set stays queued. Binding also needs the next half to be free. An
 entry whose contents or numbers changed at the last edge is not "fresh", and

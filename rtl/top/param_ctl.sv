@@ -93,7 +93,7 @@ module param_ctl (
   logic         behind_second;
   logic         covers_second;
   logic         drop_first;
-  logic         drop_both;
+  logic         drop_second;
   logic         found;
   logic         pick;
   logic         lacking;
@@ -148,7 +148,7 @@ module param_ctl (
     .last_parity   (last_parity),
     .renumber      (binding),
     .drop_first    (drop_first),
-    .drop_both     (drop_both),
+    .drop_second   (drop_second),
     .entry_valid   (entry_valid),
     .entry_fresh   (entry_fresh),
     .entry_zone    (entry_zone),
@@ -164,8 +164,9 @@ module param_ctl (
   );
 
   // BINDING
-  // Sets behind the symbol are removed, both in one cycle if needed, and
-  // the oldest remaining set is bound when it covers the symbol.
+  // Every set behind the symbol is removed and the older set that covers
+  // it is bound. A first set ahead of the symbol stays queued and lets the
+  // second one be bound.
   assign start = head_valid && head_sos && (mode == EXPECT || (mode == RESYNC && head_sof));
   assign behind_first = head_sof ? new_behind[0] : cont_behind[0];
   assign covers_first = head_sof ? new_covers[0] : cont_covers[0];
@@ -174,28 +175,23 @@ module param_ctl (
 
   always_comb begin
     drop_first = 1'b0;
-    drop_both = 1'b0;
+    drop_second = 1'b0;
     found = 1'b0;
     pick = 1'b0;
     lacking = 1'b0;
-    if (start) begin
-      if (!entry_valid[0]) begin
+    if (start && !entry_valid[0]) begin
+      lacking = 1'b1;
+    end else if (start && entry_fresh[0]) begin
+      drop_first = behind_first;
+      drop_second = entry_fresh[1] && behind_second;
+      if (!behind_first && covers_first) begin
+        found = 1'b1;
+      end else if (!entry_valid[1]) begin
         lacking = 1'b1;
-      end else if (entry_fresh[0] && !behind_first) begin
-        found = covers_first;
-        lacking = !covers_first;
-      end else if (entry_fresh[0]) begin
-        drop_first = 1'b1;
-        if (!entry_valid[1]) begin
-          lacking = 1'b1;
-        end else if (entry_fresh[1] && !behind_second) begin
-          found = covers_second;
-          lacking = !covers_second;
-          pick = 1'b1;
-        end else if (entry_fresh[1]) begin
-          drop_both = 1'b1;
-          lacking = 1'b1;
-        end
+      end else if (entry_fresh[1]) begin
+        found = !behind_second && covers_second;
+        lacking = behind_second || !covers_second;
+        pick = 1'b1;
       end
     end
   end

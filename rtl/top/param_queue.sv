@@ -24,7 +24,7 @@ module param_queue (
 
   // removal of sets that lie behind a symbol start
   input  logic         drop_first,
-  input  logic         drop_both,
+  input  logic         drop_second,
 
   // entries, oldest first, and their comparisons
   output logic [1:0]   entry_valid,
@@ -49,7 +49,7 @@ module param_queue (
   logic        req_sync;
   logic        take;
   logic        remove_first;
-  logic        remove_both;
+  logic        remove_second;
   logic [97:0] held;
   logic        entry_clk;
 
@@ -87,7 +87,7 @@ module param_queue (
   // A removal comes from the core, so it counts only on an edge that the
   // idle gate passes.
   assign remove_first = drop_first && gate_enable;
-  assign remove_both = drop_both && gate_enable;
+  assign remove_second = drop_second && gate_enable;
 
   clock_gate u_entry_gate (
     .clk         (clk),
@@ -110,10 +110,12 @@ module param_queue (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= 2'b00;
-    end else if (remove_both) begin
+    end else if (remove_first && remove_second) begin
       entry_valid <= 2'b00;
     end else if (remove_first) begin
       entry_valid <= {1'b0, entry_valid[1]};
+    end else if (remove_second) begin
+      entry_valid <= {1'b0, entry_valid[0]};
     end else if (take) begin
       entry_valid <= {entry_valid[0], 1'b1};
     end
@@ -162,8 +164,8 @@ module param_queue (
     end else if (renumber) begin
       entry_fresh <= 2'b00;
     end else begin
-      entry_fresh[0] <= !drop_both && (drop_first ? entry_valid[1] : entry_valid[0]);
-      entry_fresh[1] <= !drop_first && entry_valid[1];
+      entry_fresh[0] <= !(drop_first && drop_second) && (drop_first ? entry_valid[1] : entry_valid[0]);
+      entry_fresh[1] <= !drop_first && !drop_second && entry_valid[1];
     end
   end
 
