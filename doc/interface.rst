@@ -427,6 +427,8 @@ from the next edge. While the core is in reset and in the first cycle after
 it ends, ``fft_ready`` and ``llr_valid`` are low. The core reset alone clears
 the parameter queue, every buffer half and every beat in flight, and sets
 the input to resynchronize. It leaves the registers and the held copy as
+   * - Release of ``hresetn`` and a core event on ``FFT_ERROR`` or ``SET_WAIT``
+     - An event after the release sets its flag. An event up to four ``hclk`` cycles before the release may set it too
 they are. A held copy still pending is taken after the reset, once the
 handshake realigns.
 

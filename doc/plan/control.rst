@@ -404,7 +404,8 @@ every bound symbol against its expected set, pattern, seed and
 ``wr_prev_ok``. It covers binding at full rate with no stall cycle, a late
 set, the next subframe's set queued early, the four protocol errors, a core
 reset while the FFT neighbor holds beat 100, each reset alone with a set
-pending, an access in the first cycle after each reset, ``COMMIT_LOST``,
+pending, an access in the first cycle after each reset, a protocol error
+and a wait 0 to 4 ``hclk`` cycles after ``hresetn``, ``COMMIT_LOST``,
 the register map and the ERROR response, and slow previous-pilot reads that
 hold a half. It does not reach the narrow timing windows that the settle
 counts guard, which it passes with and without them. It clocks ``param_ctl``

@@ -100,9 +100,9 @@ module ahb_regs (
   assign hresp = error_first || error_second;
 
   // ALIGNMENT AFTER HRESETN
-  // Seven hclk cycles after the release, any acknowledge or status flag
+  // Seven hclk cycles after the release, any acknowledge or snapshot
   // raised in answer to the state before the reset has reached the
-  // synchronizers. Until then no request is raised and no flag is set.
+  // synchronizers. Until then no request is raised and no snapshot taken.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       align_count <= 3'd0;

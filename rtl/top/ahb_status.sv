@@ -2,7 +2,7 @@
 module ahb_status (
   input  logic       hclk,
   input  logic       hresetn,
-  input  logic       aligned,
+  input  logic       aligned,            // snapshot only
 
   // from the core
   input  logic       error_flag,         // clk domain
@@ -42,8 +42,10 @@ module ahb_status (
   );
 
   // EVENTS
-  assign fft_error = aligned && error_sync;
-  assign set_wait = aligned && wait_sync;
+  // A core event answers no register state, so the flags are not held back
+  // after hresetn like the snapshot.
+  assign fft_error = error_sync;
+  assign set_wait = wait_sync;
 
   // SNAPSHOT
   always_ff @(posedge hclk or negedge hresetn) begin

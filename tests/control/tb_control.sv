@@ -611,6 +611,16 @@ module tb_control;
     #1 rst_n = 1'b1;
   endtask
 
+  // hresetn low for two hclk cycles and released just after an edge, then
+  // the given number of edges more
+  task automatic pulse_hresetn(input int edges);
+    @(posedge hclk);
+    #1 hresetn = 1'b0;
+    repeat (2) @(posedge hclk);
+    #1 hresetn = 1'b1;
+    repeat (edges) @(posedge hclk);
+  endtask
+
   // fft_ready must be low while port_rst_n or core_rst_n is low and in the
   // first cycle after core_rst_n rises.
   logic core_rst_seen = 1'b0;
@@ -651,7 +661,7 @@ module tb_control;
     #1 hresetn = 1'b1;
     ahb_run('{op_read(ID), op_read(STATUS), op_write(SET_ZONE, 32'hFFFF_FFFF), op_read(SET_ZONE)});
     if (read_data[0] !== 32'h4E44_0100) fail("ID in the first cycle after hresetn");
-    if (read_data[1] !== 32'd0) fail("STATUS after hresetn not zero");
+    if (read_data[1] !== 32'h00FF_0000) fail("STATUS after hresetn not at its reset value");
     if (read_data[3] !== 32'h031F_011F) fail("SET_ZONE write in the first cycles after hresetn");
     repeat (4) @(posedge clk);
     #1 rst_n = 1'b1;
@@ -901,8 +911,10 @@ module tb_control;
     wait_records(base + 2);
     check_record(base, 27, set_m, 0, 1'b0, 0);
     check_record(base + 1, 28, set_n, 0, 1'b0, 0);
+    // Symbol 27 waited for its set until about the reset, so SET_WAIT may
+    // be set again after the release and is left out.
     read_status(data);
-    if (data[9:0] != 10'h100) fail("set taken twice across hresetn");
+    if ((data[9:0] & 10'h307) != 10'h100) fail("set taken twice across hresetn");
 
     // HRESETN WITH THE QUEUE FULL
     $display("%0t: %s", $time, "hresetn with the queue full");
@@ -920,7 +932,7 @@ module tb_control;
     repeat (2) @(posedge hclk);
     #1 hresetn = 1'b1;
     ahb_run('{op_read(STATUS)});
-    if (read_data[0] !== 32'd0) fail("STATUS not zero in the first cycle after hresetn");
+    if (read_data[0] !== 32'h00FF_0000) fail("STATUS not at its reset value in the first cycle after hresetn");
     base = records.size();
     send_symbol(29, 1'b1);
     send_symbol(30, 1'b1);
@@ -1013,6 +1025,54 @@ module tb_control;
     if (stall_cycles - stall_before < 2 * 40) fail("symbols did not wait for the previous-pilot reads");
     read_cycles = 210;
     pp_cycles = 40;
+
+    // STATUS FLAGS JUST AFTER HRESETN
+    // The input resynchronizes, and at the first clk edge k hclk cycles
+    // after the release a beat with fft_sof and without fft_sos is offered,
+    // an error in every mode. The flag must reach STATUS although the
+    // register side has not settled yet.
+    $display("%0t: %s", $time, "status flags just after hresetn");
+    wait_input_idle();
+    core_reset(3);
+    while (!core_rst_n) @(posedge clk);
+    repeat (20) @(posedge clk);
+    for (int k = 0; k <= 4; k++) begin
+      pulse_hresetn(k);
+      taken_before = taken_beats;
+      stall_before = stall_cycles;
+      send_beat(40 + k, 0, 1'b0, 1'b1);
+      repeat (10) @(posedge hclk);
+      if (taken_beats != taken_before + 1 || stall_cycles != stall_before) begin
+        fail($sformatf("error beat %0d hclk cycles after hresetn not taken at once", k));
+      end
+      ahb_read(STATUS, data);
+      if (data[3:1] != 3'b010) begin
+        fail($sformatf("STATUS %h after an error %0d hclk cycles after hresetn, FFT_ERROR alone expected", data, k));
+      end
+    end
+
+    // A subframe start with no set queued waits about six cycles and is
+    // then dropped by a core reset. A set cannot end a wait this early,
+    // because the register side raises no request until it has settled,
+    // 7 hclk cycles after the release.
+    for (int k = 0; k <= 4; k++) begin
+      pulse_hresetn(k);
+      taken_before = taken_beats;
+      send_beat(50 + k, 0, 1'b1, 1'b1);
+      fork
+        begin
+          while (taken_beats == taken_before) @(posedge clk);
+          repeat (6) @(posedge clk);
+          core_reset(3);
+        end
+        repeat (10) @(posedge hclk);
+      join
+      ahb_read(STATUS, data);
+      if (data[3:1] != 3'b100) begin
+        fail($sformatf("STATUS %h after a start that waited %0d hclk cycles after hresetn, SET_WAIT alone expected", data, k));
+      end
+      while (!core_rst_n) @(posedge clk);
+    end
 
     // END
     repeat (20) @(posedge clk);
