@@ -211,15 +211,19 @@ signoff:
 	@failed=$$(grep -c ' FAIL ' $(SIGNOFF_LOGS)/steps.txt); \
 	  echo "$$(( $(words $(SIGNOFF_STEPS)) - failed )) steps passed, $$failed failed"; test $$failed -eq 0
 
+# $(call signoff_passed,LOG) prints the verdict line and fails unless it
+# is SIGNOFF PASS. SIGNOFF OPEN also exits 0.
+signoff_passed = verdict=$$(tail -n 1 $(1)); echo "$$verdict"; case "$$verdict" in "SIGNOFF PASS "*) ;; *) false ;; esac
+
 signoff-lane:
 	@mkdir -p $(SIGNOFF_LOGS)
-	signoff run signoff/lane.toml $(SIGNOFF_RUN_ARGS) > $(SIGNOFF_LOGS)/signoff_lane_run.log 2>&1; status=$$?; \
-	  tail -1 $(SIGNOFF_LOGS)/signoff_lane_run.log; exit $$status
+	signoff run signoff/lane.toml $(SIGNOFF_RUN_ARGS) > $(SIGNOFF_LOGS)/signoff_lane_run.log 2>&1; \
+	  $(call signoff_passed,$(SIGNOFF_LOGS)/signoff_lane_run.log)
 
 signoff-demod:
 	@mkdir -p $(SIGNOFF_LOGS)
-	signoff run signoff/demod.toml $(SIGNOFF_RUN_ARGS) > $(SIGNOFF_LOGS)/signoff_demod_run.log 2>&1; status=$$?; \
-	  tail -1 $(SIGNOFF_LOGS)/signoff_demod_run.log; exit $$status
+	signoff run signoff/demod.toml $(SIGNOFF_RUN_ARGS) > $(SIGNOFF_LOGS)/signoff_demod_run.log 2>&1; \
+	  $(call signoff_passed,$(SIGNOFF_LOGS)/signoff_demod_run.log)
 
 # IDLE POWER
 # The idle configurations differ from the release ones only in the power
@@ -230,8 +234,8 @@ signoff-idle:
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	for level in lane_idle demod_idle; do \
-	  signoff run signoff/$$level.toml $(SIGNOFF_RUN_ARGS) > $(SIGNOFF_LOGS)/signoff_$${level}_run.log 2>&1 || status=1; \
-	  tail -1 $(SIGNOFF_LOGS)/signoff_$${level}_run.log; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_RUN_ARGS) > $(SIGNOFF_LOGS)/signoff_$${level}_run.log 2>&1; \
+	  ( $(call signoff_passed,$(SIGNOFF_LOGS)/signoff_$${level}_run.log) ) || status=1; \
 	done; \
 	exit $$status
 
@@ -317,10 +321,6 @@ lane-combine-test-bad:
 	  echo "lane combine: the turned sign passed"; exit 1; fi
 	grep -E '^FAIL: [1-9][0-9]* mismatches in [0-9]+ checks' $(COMBINE)/bad/run.log
 
-# MUTANT PROBES
-# Each survivor of the sign-off's mutant draw is applied by its script in
-# tests/mutants to a copy of one RTL file, and an own bench must fail on the
-# copy with the check given. The copies stand in copied file lists, so rtl/
 # CONTROL UNIT
 # The control bench drives fft_in, param_ctl, ahb_regs and reset_sync alone.
 # Each failed check prints an ERROR line, and the run ends with one verdict.
@@ -345,6 +345,10 @@ binding-test:
 	  grep -E '^(bench: binding_order|BENCH (PASS|FAIL))' $(BINDING)/run.log || tail -20 $(BINDING)/run.log; \
 	  test $$status -eq 0 && grep -q '^BENCH PASS$$' $(BINDING)/run.log
 
+# MUTANT PROBES
+# Each survivor of the sign-off's mutant draw is applied by its script in
+# tests/mutants to a copy of one RTL file, and an own bench must fail on the
+# copy with the check given. The copies stand in copied file lists, so rtl/
 # is never touched. MUTANT_APPLY=0 leaves the copies as they are, and every
 # probe must then fail.
 .PHONY: mutant-probes
