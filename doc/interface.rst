@@ -199,6 +199,11 @@ after it used it for previous pilots, those pilot reads are done. Beats 1 to
 255 never wait. With ``llr_ready`` always high and a set queued in time,
 ``fft_ready`` never falls and the block takes one symbol every 256 cycles.
 
+With room in the queue, a committed set is taken at most one ``hclk`` and
+four ``clk`` cycles after the commit. A beat 0 waiting for it is bound two
+``clk`` cycles after the take when a half is free, and ``fft_ready`` rises
+then.
+
 ``fft_ready`` is low while the synchronized core reset is asserted and in
 the first cycle after it ends. See "Resets".
 
@@ -245,7 +250,9 @@ carry 64-QAM. Unused LLRs are zero, and all six are zero for a subchannel
 whose modulation is "none".
 
 With ``llr_ready`` high, the LLRs of a subcarrier leave at most 15 cycles
-after its read address issues inside the block. ``llr_ready`` low stops
+after its read address issues inside the block. With ``llr_ready`` high and
+the LLRs of every earlier symbol gone, the first beat of a symbol leaves at
+most 21 cycles after its last FFT beat was taken. ``llr_ready`` low stops
 new reads, never a beat already in flight.
 
 Registers
@@ -307,6 +314,9 @@ size gets a two-cycle ERROR response and writes nothing. ``hburst`` and
      - 
      - [0] write 1 to commit the staged set
 
+Bits outside the fields read as zero. ``STATUS_CLEAR`` and ``COMMIT`` read
+as zero.
+
 Fields of a parameter set:
 
 .. list-table::
@@ -343,14 +353,16 @@ Fields of a parameter set:
    * - ``FFT_ERROR``
      - An input protocol error was seen (sticky)
    * - ``SET_WAIT``
-     - A symbol start waited for lack of a covering set (sticky)
+     - A symbol start waited for lack of a covering set (sticky). It is set again while the start still waits, so a clear during a wait does not hold
    * - ``QUEUED``
      - Sets held in the core's queue, 0 to 2
    * - ``SUBFRAME``
-     - Number of the subframe being received, 255 before the first ``fft_sof``
+     - Number of the subframe of the last bound symbol. It changes when symbol 0 of a subframe is bound, which can wait for a set or a half, and reads 255 after a core reset until then
 
-``QUEUED`` and ``SUBFRAME`` are snapshots taken in the core and may be a few
-``hclk`` cycles old. The sticky flags are set within four ``hclk`` cycles of
+``QUEUED`` and ``SUBFRAME`` are snapshots taken in the core. They show a
+change of the core's values within 12 ``hclk`` cycles. After ``hresetn``
+they read their reset values for 7 ``hclk`` cycles and the core's values
+from 12 ``hclk`` cycles after the release. The sticky flags are set within four ``hclk`` cycles of
 the core event. A flag set and cleared in the same cycle stays set.
 
 Parameter sets
@@ -378,6 +390,11 @@ When no queued set covers the symbol, beat 0 waits in the input and
 ``SET_WAIT`` is set, until a covering set is taken. A set stays queued until
 it lies behind a symbol start, so one set serves every symbol of its range.
 
+Because the queue holds two sets, a symbol that finds both queued sets
+ahead of it cannot take a covering set, and its beat 0 waits until a core
+reset. Software must therefore never have two sets queued that both lie
+ahead of the next symbol.
+
 The bound set follows its symbol through every unit. A set committed while
 symbols are in flight never changes them.
 
@@ -390,11 +407,6 @@ alone.
 
 Requests that meet
 ------------------
-Because the queue holds two sets, a symbol that finds both queued sets
-ahead of it cannot take a covering set, and its beat 0 waits until a core
-reset. Software must therefore never have two sets queued that both lie
-ahead of the next symbol.
-
 
 .. list-table::
    :header-rows: 1
@@ -415,6 +427,8 @@ ahead of the next symbol.
      - Pilot reads continue; only data reads stop
    * - ``STATUS_CLEAR`` and a core event on one flag
      - The flag stays set
+   * - Release of ``hresetn`` and a core event on ``FFT_ERROR`` or ``SET_WAIT``
+     - An event after the release sets its flag. An event up to four ``hclk`` cycles before the release may set it too
 
 Resets
 ------
@@ -427,8 +441,6 @@ from the next edge. While the core is in reset and in the first cycle after
 it ends, ``fft_ready`` and ``llr_valid`` are low. The core reset alone clears
 the parameter queue, every buffer half and every beat in flight, and sets
 the input to resynchronize. It leaves the registers and the held copy as
-   * - Release of ``hresetn`` and a core event on ``FFT_ERROR`` or ``SET_WAIT``
-     - An event after the release sets its flag. An event up to four ``hclk`` cycles before the release may set it too
 they are. A held copy still pending is taken after the reset, once the
 handshake realigns.
 
@@ -444,21 +456,17 @@ In test mode (``test_mode`` high) the core reset bypasses its synchronizer.
 Clock gating
 ------------
 
-From release 1.1 the block stops the clock of its core whenever no beat,
-parameter set or LLR is moving, and gates registers inside its units. None
-of this can be seen at the ports. ``fft_ready`` and ``llr_valid`` behave
-exactly as at release 1.0, cycle for cycle. ``fft_ready`` still never waits
-for ``fft_valid``, so a beat offered to an idle block is taken on the same
-edge as before, and a beat on the LLR link is held until it is taken,
+The block stops the clock of its core whenever no beat, parameter set or
+LLR is moving, and gates registers inside its units. None of this can be
+seen at the ports. ``fft_ready`` and ``llr_valid`` behave cycle for cycle
+as they would with the clock running. ``fft_ready`` never waits for
+``fft_valid``, so a beat offered to an idle block is taken on the same edge
+as to a busy one, and a beat on the LLR link is held until it is taken,
 never repeated or withdrawn.
 
-``QUEUED`` and ``SUBFRAME`` remain snapshots with the same delay of a few
-``hclk`` cycles. The core now sends a snapshot only when one of them
-changes, instead of over and over, and software cannot tell the
-difference. Every change still reaches ``STATUS``. After ``hresetn`` the
-two fields read their reset values until shortly after the register side
-has settled (7 ``hclk`` cycles) and the core's current values from then on,
-also while the core is idle.
+The core sends a snapshot of ``QUEUED`` and ``SUBFRAME`` only when one of
+them changes, and every change reaches ``STATUS`` within the times given in
+"Registers", also while the core is idle.
 
 Scan
 ----
