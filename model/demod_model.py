@@ -230,7 +230,7 @@ class Demodulator:
         return distance == 0 and params.last < number
 
     def _covers(self, params, subframe, number):
-        return params.subframe == subframe and params.first <= number
+        return params.subframe == subframe and params.first <= number <= params.last
 
     def _bind(self, subframe, number):
         """Removes the queued sets behind the symbol and returns the set bound to it, or None."""
@@ -260,9 +260,7 @@ class Demodulator:
         else:
             number = (self.symbol_number + 1) % 256
         # SET_WAIT also when the covering set is the held copy, which is taken after the removal
-        if not any(self._covers(params, self.subframe, number)
-                   and not self._behind(params, self.subframe, number)
-                   for params in self.sets[:QUEUE_PLACES]):
+        if not any(self._covers(params, self.subframe, number) for params in self.sets[:QUEUE_PLACES]):
             self.status |= STATUS_SET_WAIT
         params = self._bind(self.subframe, number)
         if params is None:

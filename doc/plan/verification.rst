@@ -170,6 +170,15 @@ Test plan
        a core reset while it is closed, and ``fft_ready`` high after it
        closes again
      - Idle gate (G1, G3)
+   * - ``binding_order``
+     - Sets committed out of symbol order: a set ahead of the symbol at the
+       head of the queue while a third set, committed on ``SET_WAIT``, is
+       bound; an older set ahead of symbol 0 and a newer covering set,
+       bound without a wait; a set 129 subframes back, read as ahead, at the
+       head; a newer set behind the symbol removed while the older one
+       covers, which makes room for a set taken at once. Sign-off's bench
+       takes at most 12 runs, so ``make binding-test`` runs this one
+     - Parameter sets
 
 Checks
 ~~~~~~
