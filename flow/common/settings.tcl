@@ -83,12 +83,6 @@ set topmetal1_strap_pitch 151.20
 
 # PLACEMENT
 set placement_density 0.65
-# The top's crossings of rows H0 and D0 on TopMetal1 follow its draw. The
-# placer's default seed put 328 tracks of overflow on them over column 1
-# and left 34 shorts at the row edges that three router calls kept. Of
-# three other seeds, 2 gave the least overflow (193 tracks, 68 over the
-# rows) and a clean route.
-set placement_seeds {eq_lane 1 nutria_demod 2}
 set port_buffer_cell sg13g2_buf_2
 set signal_layers Metal2-Metal5
 set top_signal_layers Metal2-TopMetal1
