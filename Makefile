@@ -55,7 +55,7 @@ PDN_TCL := $(FLOW)/common/check_reserved.tcl $(FLOW)/common/reserved_tracks.tcl
 REPORT_TCL := $(FLOW)/common/padding.tcl $(FLOW)/common/report.tcl $(FLOW)/common/hold_repair.tcl
 CTS_TCL := $(addprefix $(FLOW)/common/,cts.tcl hold_repair.tcl tie_share.tcl clock_report.tcl always_on_balance.tcl sram_clock_detach.tcl sram_clock_attach.tcl sram_clock_balance.tcl \
   scan_enable.tcl scan_enable_tree.tcl scan_enable_split.tcl) $(PNR_SETTINGS)
-PLACE_TCL := $(addprefix $(FLOW)/common/,place.tcl tie_share.tcl spares.tcl port_buffers.tcl port_diodes.tcl data_inputs.tcl) $(FLOW)/scan_stitch.tcl
+PLACE_TCL := $(addprefix $(FLOW)/common/,place.tcl bank_registers.tcl tie_share.tcl spares.tcl port_buffers.tcl port_diodes.tcl data_inputs.tcl) $(FLOW)/scan_stitch.tcl
 GRT_TCL := $(addprefix $(FLOW)/common/,grt.tcl clock_layers.tcl clock_report.tcl always_on_balance.tcl sram_clock_balance.tcl \
   scan_enable_split.tcl scan_enable_tree.tcl) $(REPORT_TCL)
 # The route and repair stages end in the same finishing script.

@@ -1,5 +1,6 @@
 source flow/common/load.tcl
 source flow/common/padding.tcl
+source flow/common/bank_registers.tcl
 source flow/common/spares.tcl
 source flow/common/tie_share.tcl
 
