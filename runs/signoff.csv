@@ -1,32 +1,32 @@
 name,figure,value
 demod,bench_symbol_cycles,256
-demod,cell_area_um2,817532
+demod,cell_area_um2,812877
 demod,core_area_um2,6.40232e+06
 demod,die_area_um2,6.54061e+06
-demod,excepted_endpoints,2006
+demod,excepted_endpoints,2014
 demod,exceptions,16
-demod,hold_slack_ns,0.100743
+demod,hold_slack_ns,0.068085
 demod,max_delays_ns,28.695
 demod,period_ns,8.695
-demod,power_mw,162.731
-demod,setup_slack_ns,0.587318
-demod,synth_cells,27445
-demod,timed_endpoints,33876
-demod,wire_length_um,5.30037e+06
+demod,power_mw,164.538
+demod,setup_slack_ns,0.17205
+demod,synth_cells,27496
+demod,timed_endpoints,33892
+demod,wire_length_um,5.8034e+06
 demod_idle,bench_symbol_cycles,256
-demod_idle,cell_area_um2,817532
+demod_idle,cell_area_um2,812877
 demod_idle,core_area_um2,6.40232e+06
 demod_idle,die_area_um2,6.54061e+06
-demod_idle,excepted_endpoints,2006
+demod_idle,excepted_endpoints,2014
 demod_idle,exceptions,16
-demod_idle,hold_slack_ns,0.100743
+demod_idle,hold_slack_ns,0.068085
 demod_idle,max_delays_ns,28.695
 demod_idle,period_ns,8.695
-demod_idle,power_mw,1.27869
-demod_idle,setup_slack_ns,0.587318
-demod_idle,synth_cells,27445
-demod_idle,timed_endpoints,33876
-demod_idle,wire_length_um,5.30037e+06
+demod_idle,power_mw,1.43702
+demod_idle,setup_slack_ns,0.17205
+demod_idle,synth_cells,27496
+demod_idle,timed_endpoints,33892
+demod_idle,wire_length_um,5.8034e+06
 lane,bench_symbol_cycles,256
 lane,cell_area_um2,227878
 lane,core_area_um2,391693
