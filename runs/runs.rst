@@ -961,3 +961,113 @@ excluded) and the utilization of the rows left for cells.
      - 0; DRC passed, and the raw reports of every deck hold no marker
      - not run
      - release_1_3.rst
+   * - ``draw-1.4a``
+     - demod
+     - detailed route, development build of release 1.4 (new binding and status flags) with the lane of 1.3
+     - +0.331 (flow, global route)
+     - 0
+     - +0.098 (flow, global route)
+     - 798
+     - 34 router violations after three calls
+     - not measured
+     - release_1_4.rst
+   * - ``draw-1.4b``
+     - demod
+     - as ``draw-1.4a`` with placement seed 2 (the first release build of 7c73134, stopped)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 816
+     - 16 router violations after three calls
+     - not measured
+     - release_1_4.rst
+   * - ``draw-1.4-seeds``
+     - demod
+     - as ``draw-1.4a`` with placement seeds 3, 4 and 5; detailed route for 3 and 4, final stage for 4
+     - +0.198, +0.807 and +0.929 (flow, global route); seed 4 +0.783 (flow, final)
+     - 0
+     - +0.100 (flow, global route)
+     - 337, 498 and 778
+     - 6, 0 and not routed
+     - not measured
+     - release_1_4.rst
+   * - ``draw-1.4c``
+     - demod
+     - final stage, as ``draw-1.4a`` with the registers of the SRAM pins moved to the channel side at the halo
+     - +0.767 (flow, ECO stage)
+     - 0
+     - +0.107 (flow, ECO stage)
+     - 467
+     - 0 router violations; one antenna fault at the final stage
+     - not measured
+     - release_1_4.rst
+   * - ``draw-1.4d``
+     - demod
+     - final stage, as ``draw-1.4c`` with the registers three rows back from the halo; the release's layout
+     - +0.172 (sign-off slack check)
+     - 0
+     - +0.068 (sign-off slack check)
+     - 475
+     - 0
+     - as the release
+     - release_1_4.rst
+   * - ``lane-release-1.4``
+     - lane
+     - ``make signoff`` from a clean checkout of bf5b7eb: the lane's whole sign-off, SIGNOFF PASS; final DEF and GDS byte-identical to release 1.3
+     - +0.554
+     - 0
+     - +0.114
+     - not measured
+     - 0
+     - 226,952 um2, 57.9% (floorplan check)
+     - release_1_4.rst
+   * - ``demod-release-1.4``
+     - demod
+     - the same run: the top's whole sign-off, SIGNOFF PASS; flat timing over the top and lanes; rules report and floorplan check clean at both levels
+     - +0.172 (flat +0.172)
+     - 0
+     - +0.068 (flat +0.068)
+     - 475
+     - 0
+     - 812,866 um2, 50.4% (floorplan check)
+     - release_1_4.rst
+   * - ``lane-release-bars-1.4``
+     - lane
+     - ``signoff run signoff/lane.toml --release`` on the lane of ``demod-release-1.4``: SIGNOFF PASS
+     - +0.554
+     - 0
+     - +0.114
+     - not measured
+     - 0
+     - 226,952 um2, 57.9%
+     - release_1_4.rst
+   * - ``demod-release-bars-1.4``
+     - demod
+     - ``signoff run signoff/demod.toml --release`` on the layout of ``demod-release-1.4``: SIGNOFF PASS
+     - +0.172
+     - 0
+     - +0.068
+     - 475
+     - 0
+     - 812,866 um2, 50.4%
+     - release_1_4.rst
+   * - ``demod-idle-1.4``
+     - both
+     - ``make signoff-idle`` on the layouts of ``demod-release-1.4``: lane SIGNOFF PASS, top SIGNOFF PASS
+     - as the release
+     - as the release
+     - as the release
+     - not measured
+     - 0
+     - idle power: top 1.437 mW, lane 0.003 mW
+     - release_1_4.rst
+   * - ``demod-drc-1.4``
+     - demod
+     - the top's whole DRC with the kit's extra rules on the layout of ``demod-release-1.4``
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0; DRC passed, and the raw reports of every deck hold no marker
+     - not run
+     - release_1_4.rst

@@ -107,6 +107,11 @@ Layers and rules
 - Clock nets above the leaf level use Metal4 and Metal5 only.
 - Every cell with six or more signal pins gets one placement site of padding
   on each side. The cells are found by a query of the library, not by name.
+- The registers on an SRAM's pins stand in the channel that its pins face.
+  Global placement does not see the row between a register and its pin, so
+  the place stage moves any that it puts behind the row, with the buffers
+  between them and the pin, to the pin's x, three rows back from the halo,
+  where the rows next to the pins stay free for the ties of the tied pins.
 
 Timing budgets
 ~~~~~~~~~~~~~~
