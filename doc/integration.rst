@@ -9,14 +9,14 @@ sixteen 512x32 two-port SRAMs stand in four rows, and four hardened
 equalizer lanes (``eq_lane``, instances ``u_lane0`` to ``u_lane3``) stand in
 a row between them. The rest is standard cells.
 
-The figures below come from release 1.3 (commit 74bed7e), whose runs
-are ``demod-release-1.3`` for the top and ``lane-release-1.3`` for the
+The figures below come from release 1.4 (commit bf5b7eb), whose runs
+are ``demod-release-1.4`` for the top and ``lane-release-1.4`` for the
 lane, unless a table names another. Both levels pass their whole sign-off,
 and flat timing, the rules report and the floorplan check pass. Release
-1.3 changes nothing at the ports. Inside, the lane's crossbar inputs are
-budgeted from 0.15 ns after the lane's mean clock arrival. The top delivers
-the earliest of them at 0.087 ns, below that budget, and flat hold into the
-lanes still passes at +0.166 ns (signoff/pending, ``lane_input_budget``).
+1.4 changes what the interface states of the binding of queued parameter
+sets and of the status flags around ``hresetn``; the ports, their timing
+and the register map are those of release 1.0. The lane is that of release
+1.3, byte for byte.
 Both levels hold clusters of spare cells (see "Spare cells").
 
 Placement
@@ -97,8 +97,8 @@ lane.
 =====================  =======  ===============  ===============  ================
 Level                  Share    VDD              VSS              Run
 =====================  =======  ===============  ===============  ================
-top                    1.5%     0.38% (4.53 mV)  0.37% (4.50 mV)  ``demod-release-1.3``
-lane                   1.0%     0.11% (1.35 mV)  0.10% (1.20 mV)  ``lane-release-1.3``
+top                    1.5%     0.38% (4.53 mV)  0.37% (4.50 mV)  ``demod-release-1.4``
+lane                   1.0%     0.11% (1.35 mV)  0.10% (1.20 mV)  ``lane-release-1.4``
 top and lane together  2.5%     0.49%            0.47%
 =====================  =======  ===============  ===============  ================
 
@@ -127,13 +127,13 @@ activity of the testbench's workload run gives these figures
      - One lane
      - Run
    * - burst (16 symbols in 41.8 us, full rate)
-     - 162.7 mW
+     - 164.5 mW
      - 11.44 mW
-     - ``demod-release-1.3``
+     - ``demod-release-1.4``
    * - idle (``clk`` and ``hclk`` running, no traffic, every LLR delivered)
-     - 1.279 mW
+     - 1.437 mW
      - 0.003 mW
-     - ``demod-idle-1.3``
+     - ``demod-idle-1.4``
 
 The block demodulates a subframe in one burst and is idle for the rest of
 the frame, so its average draw is close to the idle figure. In idle the
@@ -170,7 +170,7 @@ Layers kept for the chip
   SRAMs included. Track ``n`` lies at 0.210 + 0.420 ``n`` um above the
   block's south edge and is reserved where ``n`` is a multiple of 4, which
   makes 1,197 of the top's 4,788 tracks. The rules report passes on them at
-  both levels (``demod-release-1.3``, ``lane-release-1.3``). Each Metal5 shape keeps
+  both levels (``demod-release-1.4``, ``lane-release-1.4``). Each Metal5 shape keeps
   half a wire width plus the layer's spacing for its width from the centre
   of a reserved track, and the 0.90 um Metal5 straps sit midway between two
   of them.
@@ -206,27 +206,27 @@ same latency as the rest.
 Corner                  Insertion  Earliest  Mean   Skew   SRAM clock pins ahead of the
                         (latest)                           bank registers
 ======================  =========  ========  =====  =====  ==============================
-slow (1.08 V, 125 C)    4.044      3.390     3.790  0.655  1.569 (1.437 to 1.665 by pin)
-fast (1.32 V, -40 C)    1.864      1.457     1.707  0.407  0.646 (0.583 to 0.704 by pin)
+slow (1.08 V, 125 C)    4.153      3.561     3.789  0.593  1.623 (1.516 to 1.726 by pin)
+fast (1.32 V, -40 C)    1.823      1.555     1.694  0.268  0.714 (0.671 to 0.738 by pin)
 ======================  =========  ========  =====  =====  ==============================
 
 The port budgets refer to the register nearest the mean clock arrival at
 the top's registers (``at_mean_arrival`` in the constraints), and the
-hand-off constraints name such a register. In release 1.3 sign-off finds
-``u_write_path.d_waddr[59]`` at the slow corner,
-``u_llr_out.g_entry[13].stored[75]`` at the typical corner and
-``u_pilot_unit.u_noise.sigma2[16]`` at the fast corner, and the hand-off
+hand-off constraints name such a register. In release 1.4 sign-off finds
+``u_pilot_unit.u_fetch.stored[2][17]`` at the slow corner,
+``u_llr_out.g_entry[11].stored[110]`` at the typical corner and
+``u_llr_out.g_entry[5].stored[135]`` at the fast corner, and the hand-off
 constraints, written in a session of their own, name
-``u_llr_out.g_entry[7].stored[87]`` on ``clk`` and
-``u_ahb_regs.u_handshake.held_mod[4]`` on ``hclk``.
-Sign-off's clock arrival figures put the mean arrival 3.512 ns after the
-``clk`` pin at the slow corner, 2.268 ns at the typical corner and 1.570 ns
-at the fast corner (3.542, 2.354 and 1.669 ns at 1.2). For ``hclk`` they
-give 0.466, 0.307 and 0.219 ns. The chip's tree must
+``u_param_ctl.wr_data[47]`` on ``clk`` and
+``u_ahb_regs.staged_mod0[22]`` on ``hclk``.
+Sign-off's clock arrival figures put the mean arrival 3.581 ns after the
+``clk`` pin at the slow corner, 2.318 ns at the typical corner and 1.602 ns
+at the fast corner (3.512, 2.268 and 1.570 ns at 1.3). For ``hclk`` they
+give 0.745, 0.477 and 0.328 ns. The chip's tree must
 deliver ``clk`` to the neighbors' registers balanced to that point.
 
 The SRAM clock pins run about 1.6 ns ahead of the bank registers at the
-slow corner, a scheduled lead that measures 1.569 ns flat on the mean. It is built and
+slow corner, a scheduled lead that measures 1.623 ns flat on the mean. It is built and
 checked inside the block and needs nothing from the chip.
 
 ``hclk`` and ``clk`` are asynchronous. The crossings between them lie
@@ -274,7 +274,7 @@ Chains                  Level      Clock     Length (flops)
 16 + 8i to 23 + 8i      lane i     ``clk``   117 to 118
 ======================  =========  ========  ===============
 
-The block has 48 chains and 11,018 scan flops, 112 of them spare flops.
+The block has 48 chains and 11,020 scan flops, 114 of them spare flops.
 The longest chain holds 503 flops, within the limit of 600, so a full load
 takes 503 shift cycles, about 20 us at 25 MHz. In the ``shift`` mode ``scan_en`` and ``test_mode``
 are high and both clocks run at 25 MHz. In functional mode both are held
@@ -289,9 +289,9 @@ the metal and via layers alone. Each cluster has 28 cells: two scan flops
 two XOR2, four inverters, two ``sg13g2_buf_2``, two ``sg13g2_dlygate4sd3_1``
 for hold, two ``sg13g2_antennanp`` diodes, one clock gate
 (``sg13g2_slgcp_1``) and the cluster's own ``sg13g2_tielo``. Each lane
-holds 7 clusters and the top 27, so that every register lies within 250 um
+holds 7 clusters and the top 29, so that every register lies within 250 um
 of a cluster in a lane (210.9 um at most) and within 400 um at the top
-(372.1 um at most). The cells are named
+(369.9 um at most). The cells are named
 ``spare_c<cluster>_<cell>_<n>`` (for example ``spare_c3_nand2_1``), and
 doc/spares/lane.csv and doc/spares/demod.csv list each with its place, its
 tie cell and the clock and reset nets of its flops and gate.
@@ -349,10 +349,10 @@ constraints.
 ==================  ===================  ==================  ==================
 Slack (ns)          Top                  Lane                Flat, top and lanes
 ==================  ===================  ==================  ==================
-setup, func, slow   +0.577               +1.006              +0.436
-hold, func, fast    +0.071               +0.114              +0.044
-setup, shift, slow  +6.109               +23.449             not run
-hold, shift, fast   +0.071               +0.114              not run
+setup, func, slow   +0.172               +0.554              +0.172
+hold, func, fast    +0.068               +0.114              +0.068
+setup, shift, slow  +6.049               +23.369             not run
+hold, shift, fast   +0.068               +0.114              not run
 ==================  ===================  ==================  ==================
 
 Hand-off folder
@@ -399,8 +399,9 @@ Not run
   The kit's extra rules ran in a run of their own on the 1.1 layout
   (``demod-drc-1.1``, passed), on the 1.2 layout (``demod-drc-1.2``,
   passed, with no marker in any deck's raw report; runs/release_1_2.rst)
-  and on the 1.3 layout (``demod-drc-1.3``, passed, with no marker in any deck's raw report;
-  runs/release_1_3.rst).
+  on the 1.3 layout (``demod-drc-1.3``, passed, with no marker in any
+  deck's raw report; runs/release_1_3.rst) and on the 1.4 layout
+  (``demod-drc-1.4``, the same; runs/release_1_4.rst).
   The lane's DRC runs both decks.
   Density was checked at neither level.
 - The top's DRC and LVS take the lanes and SRAMs as black boxes. The lanes

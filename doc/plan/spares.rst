@@ -114,10 +114,10 @@ cluster's legalized box, which can settle 20 um or more from its register.
 So from release 1.3 the place stage measures the reach again on the
 legalized boxes, from the registers where they then stand, and adds a
 cluster at the farthest register while any lies beyond the cover (220 um
-in the lane, 380 um at the top). In release 1.3 the top's 27 clusters
-left every register within 372 um on their legalized boxes and the lane's
-7 within 216 um, so none was added there. In an earlier draw of the same
-flow the top placed 25 and added two.
+in the lane, 380 um at the top). In release 1.4 the top placed 29 clusters,
+which left every register within 371 um on their legalized boxes, and the
+lane's 7 within 216 um, so none was added there. In a draw of release 1.3
+the top placed 25 and added two.
 
 Tie cells
 ~~~~~~~~~
