@@ -1016,6 +1016,12 @@ def case_binding_order(case):
         return dm.ParamSet(subframe=subframe, first=first, last=last, parity=parity,
                            mods=random_mods(rng), **zone)
 
+    def queue_after_reset(older, newer):
+        case.core_reset()
+        case.commit(older)
+        case.commit(newer)
+        case.read_status(set_wait=True)
+
     # the older set is removed and the newer one lies ahead, so symbol 2 waits for a third set
     older = make(0, 0, 1)
     newer = make(0, 3, 4, 1)
@@ -1040,12 +1046,9 @@ def case_binding_order(case):
     case.read_status(set_wait=True)
 
     # an older set ahead of symbol 0 lets the newer covering set be bound at once
-    case.core_reset()
     ahead = make(0, 2, 3)
     covering = make(0, 0, 3)
-    case.commit(ahead)
-    case.commit(covering)
-    case.read_status(set_wait=True)
+    queue_after_reset(ahead, covering)
     start = case.segments
     for number in range(4):
         params = covering if number < 2 else ahead
@@ -1055,12 +1058,9 @@ def case_binding_order(case):
     case.read_status(set_wait=True)
 
     # 129 subframes behind the next subframe reads as ahead, so the set stays queued
-    case.core_reset()
     far = make(-129 % 256, 0, 3)
     covering = make(0, 0, 1)
-    case.commit(far)
-    case.commit(covering)
-    case.read_status(set_wait=True)
+    queue_after_reset(far, covering)
     start = case.segments
     for number in range(2):
         case.send(case.symbol(covering, number, channel), sof=number == 0)
@@ -1069,12 +1069,9 @@ def case_binding_order(case):
     case.read_status(set_wait=True)
 
     # a newer set behind the symbol is removed while the older one covers it, which makes room
-    case.core_reset()
     later = make(0, 2, 5)
     earlier = make(0, 0, 1)
-    case.commit(later)
-    case.commit(earlier)
-    case.read_status(set_wait=True)
+    queue_after_reset(later, earlier)
     for number in range(3):
         params = earlier if number < 2 else later
         case.send(case.symbol(params, number, channel), sof=number == 0)
