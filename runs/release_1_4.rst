@@ -237,8 +237,9 @@ and ``make binding-test`` passed.
 
 The mutant draws of the ordinary, release and idle runs left the same
 faults alive as in 1.3: the lane's 7 and 31 and the top's 13, 16, 24, 90,
-94, 95 and 107. None lies in the changed RTL. ``make mutant-probes`` caught
-the seven that have probes; 13 and 7 are explained in the plan's
+94, 95 and 107. None lies in a line that release 1.4 changed (90 is in
+``param_queue``, on the wake of the idle gate). ``make mutant-probes``
+caught the seven that have probes; 13 and 7 are explained in the plan's
 verification section.
 
 The top's DRC with the kit's extra rules passed in 2,273 s (``PASS  drc
