@@ -321,6 +321,11 @@ lane-combine-test-bad:
 	  echo "lane combine: the turned sign passed"; exit 1; fi
 	grep -E '^FAIL: [1-9][0-9]* mismatches in [0-9]+ checks' $(COMBINE)/bad/run.log
 
+# $(call bench_passed,LOG,SUMMARY,VERDICT), after a simulation whose exit
+# status is in status, prints the summary lines (or the log's tail) and
+# fails unless the run exited 0 and printed the verdict line.
+bench_passed = grep -E '$(2)' $(1) || tail -20 $(1); test $$status -eq 0 && grep -qx '$(3)' $(1)
+
 # CONTROL UNIT
 # The control bench drives fft_in, param_ctl, ahb_regs and reset_sync alone.
 # Each failed check prints an ERROR line, and the run ends with one verdict.
@@ -330,8 +335,7 @@ CONTROL := $(OWN_CHECKS)/control
 control-test:
 	@mkdir -p $(CONTROL)
 	$(CONTROL_SIM) -f tests/control/files.f > $(CONTROL)/run.log 2>&1; status=$$?; \
-	  grep -E '^(ERROR|CONTROL BENCH (PASS|FAIL))' $(CONTROL)/run.log || tail -20 $(CONTROL)/run.log; \
-	  test $$status -eq 0 && grep -q '^CONTROL BENCH PASS$$' $(CONTROL)/run.log
+	  $(call bench_passed,$(CONTROL)/run.log,^(ERROR|CONTROL BENCH (PASS|FAIL)),CONTROL BENCH PASS)
 
 # BINDING ORDER
 # Sign-off's bench takes at most 12 runs, so this case of the top-level
@@ -342,8 +346,7 @@ BINDING := $(OWN_CHECKS)/binding
 binding-test:
 	@mkdir -p $(BINDING)
 	$(BENCH_SIM) -f rtl/files.f tb/nutria_demod_tb.sv $(GATING_MODELS) +test=binding_order > $(BINDING)/run.log 2>&1; status=$$?; \
-	  grep -E '^(bench: binding_order|BENCH (PASS|FAIL))' $(BINDING)/run.log || tail -20 $(BINDING)/run.log; \
-	  test $$status -eq 0 && grep -q '^BENCH PASS$$' $(BINDING)/run.log
+	  $(call bench_passed,$(BINDING)/run.log,^(bench: binding_order|BENCH (PASS|FAIL)),BENCH PASS)
 
 # MUTANT PROBES
 # Each survivor of the sign-off's mutant draw is applied by its script in
