@@ -429,6 +429,8 @@ Requests that meet
      - The flag stays set
    * - Release of ``hresetn`` and a core event on ``FFT_ERROR`` or ``SET_WAIT``
      - An event after the release sets its flag. An event up to four ``hclk`` cycles before the release may set it too
+   * - Core reset and a core event on ``FFT_ERROR`` or ``SET_WAIT``
+     - An event from a beat that reaches the head of the input on the edge at which ``fft_ready`` falls for the reset, or on one of the two edges before it, may be lost. A beat taken into an empty input reaches the head on the edge that takes it. An earlier event sets its flag
 
 Resets
 ------

@@ -210,7 +210,12 @@ cycles (43 ns), longer than an ``hclk`` period, so ``ahb_status`` samples each
 at least once through ``sync_bit``. Events inside that time merge. The
 sticky flag is set two ``hclk`` edges after the synchronizer first sees the
 level, within 69 ns of the event. Resets clear these levels and never
-create an event.
+create an event. An event whose beat reaches the head of the input on the
+edge at which ``fft_ready`` falls for a core reset, or on one of the two
+edges before it, raises a level that ``core_rst_n`` clears after two cycles
+or less. That is shorter than an ``hclk`` period, so the register side can
+miss it. The reset discards that input anyway, and the interface allows the
+flag to be lost.
 
 ``QUEUED`` and ``SUBFRAME`` cross as a snapshot with a toggle handshake
 (``snap_req`` and ``snap_ack``). The register side copies the snapshot and

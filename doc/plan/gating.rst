@@ -135,7 +135,7 @@ from its own registers on ``core_clk``, while the pointers and valid bits
 that they move are on ``clk``. The always-on side therefore counts them
 only on an edge that the idle gate passes: ``fft_in`` moves ``read_ptr``
 and ``count`` for ``head_pop`` only with ``gate_enable`` high, and
-``param_queue`` acts on ``drop_first`` and ``drop_both`` only with
+``param_queue`` acts on ``drop_first`` and ``drop_second`` only with
 ``gate_enable`` high. On a stopped edge the core's state stands still, and
 a pop counted there would drop a beat that the core never stored.
 

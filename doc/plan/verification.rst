@@ -279,8 +279,6 @@ Readings of the specification
 
 Where the specification leaves room, the bench takes these readings:
 
-- Sets behind a symbol are removed from the head of the queue. A set that
-  lies behind but sits after one that does not is never made.
 - When the sets ahead of a held set are removed at a symbol start, the held
   set is taken a few cycles later, so beat 0 waits briefly and ``SET_WAIT``
   may rise. ``SET_WAIT`` is compared only in the ``sets`` run, where the
