@@ -1,14 +1,9 @@
 # BANK REGISTERS AT THE SRAM PINS
-# Global placement does not see an SRAM row between two places, so it puts
-# some registers of the SRAM pins on the far side of the row, from where
-# each of their nets crosses the row twice on TopMetal1. In the first draw of
-# release 1.4, 119 of row H0's registers stood in the south strip, and the
-# router kept 34 shorts at the row edges. They are moved into the channel
-# that the pins face, at the x of their pin, with the buffers between them
-# and the pin, and detailed placement makes the places legal. They go a few
-# rows back from the halo, so that the rows next to the pins keep room for
-# the tie cells of the macro's tied pins and for the antenna diodes that
-# those short, marginal nets can need.
+# Global placement can put a register of the SRAM pins behind its row, and
+# its nets then cross the row twice on TopMetal1. Such registers and the
+# buffers before them move to the channel that the pins face, at the pin's
+# x and a few rows back from the halo, so that the rows next to the pins
+# keep room for tie cells and diodes. Detailed placement makes them legal.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round($macro_halo * $dbu)}]
